@@ -7,11 +7,16 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 STAGE = $(PYTHON) scripts/stage.py --flow-dir $(FLOW_DIR)
-RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+# The thread count reaches OpenROAD through THREADS in the environment
+# (flow/setup.tcl). It is left out of a stage's hash, so that a stage built
+# at one count is not built again at another; pin it for a run that is to
+# repeat exactly.
+export THREADS
+RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
 MODES = func_a func_b shift
 SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl) /opt/signoff/sdc.tcl
 COMMON_SETTINGS = --setting FLOW_DIR=$(FLOW_DIR) --setting FLOW_CORNER=$(FLOW_CORNER) \
-	--setting THREADS=$(THREADS) --setting DESIGN_JSON=$(DESIGN_JSON)
+	--setting DESIGN_JSON=$(DESIGN_JSON)
 
 .PHONY: all synth scan floorplan pdn gpl place place-report cts route final signoff bench ci ci-flow synth-timing clean \
 	checks check-scan check-reset check-switch check-clock check-slvt

@@ -29,7 +29,12 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $flow_dir/reports/[file rootname [file tail $database]]_${mode}_${flow_corner}.spef
+  file mkdir [file dirname $spef]
+  write_spef $spef
+  read_spef $spef
 } else {
   set_wire_rc -clock -layers {M6 M7}
   estimate_parasitics -placement

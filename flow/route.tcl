@@ -47,6 +47,15 @@ estimate_parasitics -global_routing
 report_design_area
 report_stage_timing
 
+# SUPPLY NETS
+# The detailed router stops on a supply net that is not special (DRT-0305),
+# as VSS was after the repairs. The grid nets are made special again.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    $net setSpecial
+  }
+}
+
 # DETAILED ROUTE
 detailed_route \
   -output_drc $flow_dir/reports/7_route_drc.rpt \

@@ -44,3 +44,12 @@ area is the standard-cell area with taps after the stage.
      - not routed
      - not run
      - 18,826 um2
+   * - R04 first clock tree
+     - this record's commit
+     - global route (detailed route stopped, DRT-0305)
+     - -10.59 ps
+     - -15.16 ps
+     - +9.66 ps (FF, estimated)
+     - 0
+     - not run
+     - 44,960 um2 with the RAMs

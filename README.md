@@ -18,9 +18,10 @@ at 1.125 GHz (SS, 0.63 V, 100 C), in modes `func_a`, `func_b` and `shift`.
 port on the west, transmit port on the east.*
 
 **Status: not signed off.** The design has been placed and meets setup in
-every mode at placement, but it has not been routed. The clock tree,
-routing, GDS, the hand-off views and the whole sign-off run are the next
-work, and the cell count is twice the planned one.
+every mode at placement. A first clock tree and global route (R04) left no
+overflow and -10.59 ps of setup, but detailed routing has not run through,
+so there is no GDS, hand-off view or whole sign-off run yet, and the cell
+count is twice the planned one.
 
 ## Targets and results
 
@@ -36,7 +37,7 @@ work, and the cell count is twice the planned one.
 | Setup, SS, `func_b` | 0 | +228.7 ps at placement | R03 |
 | Setup, SS, `shift` | 0 | +473.4 ps at placement | R03 |
 | Hold, FF | 0 | not measured (no clock tree on this netlist) | |
-| Core skew, insertion | 80 ps, 350 ps | first tree on the R02 placement: 111.1 ps, 432.7 ps at SS (open) | flow/cts.tcl trial |
+| Core skew, insertion | 80 ps, 350 ps | 93.7 ps, 426.1 ps (func_a) at SS, placement estimate (open) | R04 |
 | SLVT share | at most 25% of cells | 18 cells (0.0%) at placement | R03 |
 | Outline | rectangle 1:1.4, 46% at start | 256.9 x 359.6 um core, 1:1.4000, 45.99% | R03 |
 | Signal layers | M1 to M7 | routing layers M2 to M7 set in the database | R03 |
