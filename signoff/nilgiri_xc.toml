@@ -34,6 +34,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched at placement"
 
+# CROSSINGS
+# Each crossing of the functional modes, by scheme. The core clock comes from
+# PLL A in func_a and from PLL B in func_b; the register ring runs on its own
+# clock in both.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_control.u_core_mux.u_side_a.u_sync", "u_clock_control.u_core_mux.u_side_b.u_sync"]
+gated_by = ["clk_sel"]
+reason = "glitch-free clock mux: each side's gate enable enters the other side's two-stage synchroniser, ANDed with the static clock select"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bank.acknowledge", "u_ring_node.request"]
+reason = "four-phase handshake of the register ring: the request and the acknowledge each cross through a two-flop synchroniser (xc_sync_bit)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write"]
+to = ["u_reg_bank.address", "u_reg_bank.write_data", "u_reg_bank.write"]
+reason = "the ring node holds the request fields from before the request rises until the acknowledge is seen; the register bank loads them on the rising edge of its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bank.response_data", "u_reg_bank.response_error"]
+to = ["u_ring_node.read_data", "u_ring_node.failed"]
+reason = "the register bank loads the response in the same cycle as it raises the acknowledge and holds it until the next access; the ring node loads it only once its synchronised acknowledge is seen, two ring cycles or more later"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+reason = "the asynchronous chip resets reach only reset synchronisers (xc_reset_sync), one in each clock domain and one in each side of the clock mux"
+
 # POWER
 [power]
 mode = "func_a"
