@@ -46,6 +46,16 @@ foreach folder [dict get $design inc] {
 read_slang {*}$slang_args {*}[dict get $design files]
 hierarchy -check -top $top
 
+# REGISTER ARRAYS
+# An unpacked array written in a clocked process reaches Yosys as a memory.
+# Mapped here, before the memory passes merge neighbouring write ports into
+# wider ones, each word becomes registers named NAME[word][bit] as in the RTL
+# (the crossbar's stage_data_n had become [0..1][0..527]), which the register
+# by register comparison with the RTL needs.
+yosys proc
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 # State machines keep their encoding and their register names, which keeps
 # the equivalence proofs register by register.
