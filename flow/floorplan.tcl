@@ -107,9 +107,12 @@ set column_x [list \
 
 # place_macro moves each RAM onto the M4 tracks of its pins, up to half a
 # track either way, so the rows are aimed one M4 pitch inside the core edge.
-# The 256x34 is then stacked on the placed 256x256, and both are raised to
-# FIRM.
+# The 256x34 is then stacked on the placed 256x256, four M4 pitches apart,
+# and both are raised to FIRM. Abutted, the router's patch on the 256x256's
+# corner pin rd_out[0] (48 nm inside the shared edge) reached the 256x34's M4
+# obstruction: R05 had one M4 spacing violation at each of the eight pairs.
 set m4_pitch 0.048
+set mark_gap [expr {4 * $m4_pitch}]
 proc place_member {member x row orient} {
   set data [lindex [dict get $::member_data $member] 0]
   set mark [lindex [dict get $::member_mark $member] 0]
@@ -121,9 +124,9 @@ proc place_member {member x row orient} {
   place_macro -macro_name [$data getName] -location [list $x $y_data] -orientation $orient
   set y_data [um [[$data getBBox] yMin]]
   if {$row eq "north"} {
-    set y_mark [expr {$y_data - $::mark_height}]
+    set y_mark [expr {$y_data - $::mark_height - $::mark_gap}]
   } else {
-    set y_mark [expr {$y_data + $::data_height}]
+    set y_mark [expr {$y_data + $::data_height + $::mark_gap}]
   }
   set x_mark $x
   if {$orient in {MY R180}} {

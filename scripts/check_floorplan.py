@@ -232,11 +232,14 @@ def rule_macro_rows(settings, layout, found):
                 if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
                     problems.append(f"member {member} {inst.getMaster().getName()} is {inst.getPlacementStatus()}, not fixed")
             edge_gap = layout.core[3] - data_box[3] if row == "north" else data_box[1] - layout.core[1]
-            stacked = mark_box[3] == data_box[1] if row == "north" else mark_box[1] == data_box[3]
+            # Stacked: the 256x34 starts on the 256x256's centre-side edge or
+            # up to half a micron beyond it (the flow leaves a few M4 pitches).
+            stack_gap = data_box[1] - mark_box[3] if row == "north" else mark_box[1] - data_box[3]
+            stacked = -1e-6 <= stack_gap <= 0.5
             if not 0 <= edge_gap <= 0.1:
                 problems.append(f"member {member} 256x256 is {edge_gap:.3f} um from the {row} core edge")
             if not stacked:
-                problems.append(f"member {member} 256x34 is not stacked on its 256x256 toward the centre")
+                problems.append(f"member {member} 256x34 is {stack_gap:.3f} um from its 256x256 toward the centre, not stacked")
             if pin_edge(layout, data) != pin_edge(layout, mark):
                 problems.append(f"member {member} RAMs have their pins on different edges")
             aligned = data_box[0] == mark_box[0] if pin_edge(layout, data) == "west" else data_box[2] == mark_box[2]
@@ -360,7 +363,7 @@ def rule_corner_blockages(settings, layout, found):
         data_box = layout.box(found[member]["data"][0].getBBox())
         mark_box = layout.box(found[member]["mark"][0].getBBox())
         corner_x = mark_box[2] if pin_edge(layout, found[member]["data"][0]) == "west" else mark_box[0]
-        corner_y = data_box[1] if mark_box[3] == data_box[1] else data_box[3]
+        corner_y = data_box[1] if mark_box[3] <= data_box[1] else data_box[3]
         near = any(shape[0] >= corner_x - reach and shape[2] <= corner_x + reach
                    and shape[1] >= corner_y - reach and shape[3] <= corner_y + reach for shape in hard)
         if not near:
