@@ -225,7 +225,7 @@ bench:
 # CI runs the model and check tests, the bench with its coverage and
 # mutants, and the flow through global placement.
 ci:
-	$(PYTHON) -m pytest -q tests/test_model.py tests/cases/floorplan
+	$(PYTHON) -m pytest -q tests/test_model.py tests/cases/floorplan tests/cases/latency
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci -j $(THREADS)
 	$(MAKE) ci-flow
 

@@ -6,8 +6,9 @@ VIEW_DIR = $(FLOW_DIR)/views
 HANDOFF_DIR = $(FLOW_DIR)/handoff
 VIEW_SETTINGS = --setting FLOW_DIR=$(FLOW_DIR) --setting DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: parasitics handoff handoff-gds handoff-netlist handoff-lef handoff-spef handoff-sdc \
-	$(addprefix parasitics-,$(VIEW_CORNERS)) $(addprefix handoff-lib-,$(VIEW_CORNERS))
+.PHONY: parasitics handoff handoff-gds handoff-netlist handoff-lef handoff-spef handoff-sdc port-latency \
+	$(addprefix parasitics-,$(VIEW_CORNERS)) $(addprefix handoff-lib-,$(VIEW_CORNERS)) \
+	$(addprefix port-latency-,$(VIEW_CORNERS))
 
 parasitics: $(addprefix parasitics-,$(VIEW_CORNERS))
 
@@ -60,3 +61,21 @@ handoff-sdc: parasitics-$(FLOW_CORNER)
 		$(VIEW_SETTINGS) --setting FLOW_CORNER=$(FLOW_CORNER) \
 		-- sh -c 'for mode in $(MODES); do FLOW_MODE=$$mode $(RUN_OPENROAD) flow/views_sdc.tcl || exit 1; done && \
 			mkdir -p $(HANDOFF_DIR)/constraints && cp $(filter constraints/%,$(SDC_FILES)) $(HANDOFF_DIR)/constraints/'
+
+# PORT REGISTER LATENCY
+# The clock arrival at the port registers, which the integration notes publish
+# with the release. Each mode is read in a session of its own, because the
+# port delays of a second SDC cannot replace those of the first, and both
+# modes go into the corner's table. RUN names the run that built the database.
+LATENCY_MODES = func_a func_b
+
+$(addprefix port-latency-,$(VIEW_CORNERS)): port-latency-%: parasitics-%
+	$(STAGE) port_latency_$* --inputs flow/views_latency.tcl flow/setup.tcl $(SDC_FILES) \
+		$(FLOW_DIR)/final.odb $(VIEW_DIR)/final_$*.spef \
+		--outputs $(VIEW_DIR)/port_latency_$*.tsv \
+		$(VIEW_SETTINGS) --setting FLOW_CORNER=$* \
+		-- sh -c 'for mode in $(LATENCY_MODES); do FLOW_MODE=$$mode $(RUN_OPENROAD) flow/views_latency.tcl || exit 1; done'
+
+port-latency: $(addprefix port-latency-,$(VIEW_CORNERS))
+	$(if $(RUN),,$(error port-latency needs RUN, the run that built $(FLOW_DIR)/final.odb, such as RUN=R05))
+	$(PYTHON) scripts/port_latency.py --run $(RUN) --views $(VIEW_DIR) --output doc/port_latency.rst
