@@ -66,22 +66,28 @@ proc record_spread {clock group registers} {
 }
 
 # REFERENCE REGISTERS
-# at_mean_arrival keeps the clock pin that the SDC chose for each clock.
-proc chosen_reference {clock} {
+# at_mean_arrival keeps the clock pin that the SDC chose for each clock. The
+# port delays count from the rising edge at that pin, even where the register
+# itself takes the falling edge, so its arrival is taken the same way.
+proc record_reference {clock} {
   set keys [array names ::clock_arrival::chosen $clock,*]
   if {[llength $keys] != 1} {
     error "The SDC of $::mode chose [llength $keys] reference registers for $clock, expected one"
   }
-  return $::clock_arrival::chosen([lindex $keys 0])
+  set pin $::clock_arrival::chosen([lindex $keys 0])
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $rising $clock]} {
+    error "$clock has no upright rising arrival at [get_full_name $pin]"
+  }
+  record $clock reference_register [get_full_name [$pin instance]]
+  record $clock reference_arrival [format %.2f [expr {[lindex [dict get $rising $clock] 1] * 1e12}]]
 }
 
 # CORE PORTS
 lassign [register_arrivals core] mean arrivals
-set reference [chosen_reference core]
 record core registers [dict size $arrivals]
 record core mean_arrival [format %.2f $mean]
-record core reference_register [get_full_name [$reference instance]]
-record core reference_arrival [format %.2f [dict get $arrivals [get_full_name [$reference instance]]]]
+record_reference core
 
 set receive [capture_registers {rx_valid* rx_data*} $arrivals]
 set pull [capture_registers tx_pull* $arrivals]
@@ -93,11 +99,9 @@ record_spread core port [dict merge $receive $pull $transmit]
 
 # RING PORTS
 lassign [register_arrivals ring] mean arrivals
-set reference [chosen_reference ring]
 record ring registers [dict size $arrivals]
 record ring mean_arrival [format %.2f $mean]
-record ring reference_register [get_full_name [$reference instance]]
-record ring reference_arrival [format %.2f [dict get $arrivals [get_full_name [$reference instance]]]]
+record_reference ring
 
 set ring_in [capture_registers ring_in* $arrivals]
 set ring_out [launch_registers ring_out* $arrivals]

@@ -118,7 +118,9 @@ def write_page(tables, run, sources, modes, corners):
         "- The port registers are found in the timing graph: the first registers after ``rx_valid``,",
         "  ``rx_data`` and ``tx_pull``, the last registers before ``tx_valid`` and ``tx_data``, and the same for",
         "  ``ring_in_*`` and ``ring_out_*`` on the ring clock.",
-        "- The SDC takes the port delays against the reference register, the register nearest the mean.",
+        "- The SDC takes the port delays against the rising edge at the clock pin of the reference register,",
+        "  the register whose rising-edge arrival is nearest the clock mean. A falling-edge register can be",
+        "  chosen too, and it is its rising-edge arrival that is given below.",
         "",
         "All figures are in ps. The clock mean is taken over every register of the clock, and the furthest",
         "port register is given with its sign (negative when it is clocked before the mean).",
@@ -165,27 +167,32 @@ def write_page(tables, run, sources, modes, corners):
                 rows.append(["``%s``" % mode, clock, "``%s``" % register,
                              " / ".join("%.1f" % tables[corner][mode, clock, "reference_arrival"]
                                         for corner in register_corners) + " at " + " / ".join(register_corners)])
-    lines += list_table(["Mode", "Clock", "Register", "Arrival"], rows)
+    lines += list_table(["Mode", "Clock", "Register", "Rising-edge arrival"], rows)
     lines.append("")
 
     # TOLERANCE
     lines += ["Port register tolerance", "-----------------------", ""]
     misses = []
+    wide = []
     cases = 0
     for mode in modes:
         for clock in GROUPS:
             for corner in corners:
                 cases += 1
                 spread = tables[corner][mode, clock, "port_max"] - tables[corner][mode, clock, "port_min"]
+                if spread > 2 * TOLERANCE_PS:
+                    wide.append("``%s`` %s %s" % (mode, corner, clock))
                 from_clock, from_ports = offsets(tables[corner], mode, clock)
                 if abs(from_clock) <= TOLERANCE_PS and abs(from_ports) <= TOLERANCE_PS:
                     continue
-                side = "min" if from_clock < 0 else "max"
-                group = dict(GROUPS[clock])[extreme_group(tables[corner], mode, clock, side)]
-                misses.append("- ``%s`` %s, %s: %.1f ps %s the clock mean (%s), %.1f ps from the port registers' "
-                              "own mean, %.1f ps of spread"
-                              % (mode, corner, clock, abs(from_clock), "before" if from_clock < 0 else "after", group,
-                                 abs(from_ports), spread))
+                groups = GROUPS[clock]
+                clock_group = dict(groups)[extreme_group(tables[corner], mode, clock, "min" if from_clock < 0 else "max")]
+                port_group = dict(groups)[extreme_group(tables[corner], mode, clock, "min" if from_ports < 0 else "max")]
+                misses.append("- ``%s`` %s, %s: %.1f ps %s the clock mean (%s), %.1f ps %s the port registers' "
+                              "own mean (%s), %.1f ps of spread"
+                              % (mode, corner, clock, abs(from_clock), "before" if from_clock < 0 else "after",
+                                 clock_group, abs(from_ports), "before" if from_ports < 0 else "after", port_group,
+                                 spread))
     lines += [
         "The integration notes (Boundary clock) state that the port registers sit within %.0f ps of their mean"
         % TOLERANCE_PS,
@@ -197,6 +204,10 @@ def write_page(tables, run, sources, modes, corners):
     if misses:
         lines += ["The claim does not hold in %d of the %d cases of run %s:" % (len(misses), cases, run), ""]
         lines += misses
+        if wide:
+            lines += ["", "In %d of these cases the port registers spread over more than %.0f ps, so no reference "
+                      "arrival" % (len(wide), 2 * TOLERANCE_PS),
+                      "can hold all of them within %.0f ps (%s)." % (TOLERANCE_PS, ", ".join(wide))]
     else:
         lines.append("The claim holds in all %d cases of run %s." % (cases, run))
     return "\n".join(lines) + "\n"

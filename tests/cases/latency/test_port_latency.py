@@ -34,7 +34,7 @@ def test_page_lists_the_late_transmit_register(tmp_path):
     assert "routed database of run R99" in text
     assert "The claim does not hold in 3 of the 12 cases of run R99:" in text
     assert ("- ``func_b`` SS, core: 40.0 ps after the clock mean (tx_valid, tx_data launch), "
-            "38.5 ps from the port registers' own mean, 55.0 ps of spread") in text
+            "38.5 ps after the port registers' own mean (tx_valid, tx_data launch), 55.0 ps of spread") in text
     assert "``func_a`` SS, core" not in text
 
 
