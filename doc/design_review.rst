@@ -163,7 +163,8 @@ it.
      - Port delays count from the mean clock arrival at the port registers
        (``at_mean_arrival``). The integration notes publish that latency per
        mode and corner as a requirement on the neighbours' clock trees.
-     - sign-off ``clocks`` and ``sdc`` checks, ``doc/integration.rst``
+     - sign-off ``clocks`` and ``sdc`` checks, ``doc/integration.rst``,
+       ``make port-latency`` (``doc/port_latency.rst``)
    * - R2-4
      - An edit ordered shortly before an overhead block finds no allowed
        idle on a member inside a long packet, and a healthy group loses

@@ -21,6 +21,8 @@ own port registers, not from the PLL pin. The receive driver and the transmit
 gearbox must therefore be clocked by a tree whose latency at their registers
 matches the block's port-register latency. The figures per mode and corner
 are measured from the routed database and published here with the release.
+They are given in `Port register clock latency <port_latency.rst>`_, which
+``make port-latency`` writes from the routed database of the named run.
 The tolerance is that of the block's own port registers, which sit within
 30 ps of their mean arrival.
 
