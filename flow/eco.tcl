@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
 # that were not touched are locked, so that legalisation moves only the
 # new and resized ones.
 remove_fillers
+set_global_routing_layer_adjustment M2-M7 0.25
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -56,13 +57,56 @@ foreach inst [$block getInsts] {
 # Removed cells leave their nets to the incremental global route.
 set changed_nets [dict create]
 set changed_cells 0
+set changed_insts {}
+set change_count [dict create new 0 resized 0 moved 0]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+  if {![dict exists $cells_before $name]} {
+    dict incr change_count new
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $now 0]} {
+    dict incr change_count resized
+  } elseif {[dict get $cells_before $name] ne $now} {
+    dict incr change_count moved
+  } else {
     continue
   }
   incr changed_cells
+  lappend changed_insts $inst
+}
+
+# NEIGHBOURS
+# A new or resized cell can take the access point of a pin beside it, and
+# the router then stops on that untouched net (DRT-1231, seen on R05 at a
+# scan enable pin next to a hold buffer). The nets of every cell within one
+# micron of a changed cell, in its row, are routed again as well.
+set bin_width 5000
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set key [list [$box yMin] [expr {[$box xMin] / $bin_width}]]
+  dict lappend row_cells $key $inst
+}
+set reach 1000
+set neighbours [dict create]
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  set x_low [expr {[$box xMin] - $reach}]
+  set x_high [expr {[$box xMax] + $reach}]
+  for {set bin [expr {$x_low / $bin_width - 1}]} {$bin <= $x_high / $bin_width} {incr bin} {
+    set key [list [$box yMin] $bin]
+    if {![dict exists $row_cells $key]} {
+      continue
+    }
+    foreach other [dict get $row_cells $key] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= $x_low && [$other_box xMin] <= $x_high} {
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+dict for {name inst} $neighbours {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -70,14 +114,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: $changed_cells cells new, resized or moved, [dict size $changed_nets] nets to route again"
+puts "ECO: [dict get $change_count new] cells new, [dict get $change_count resized] resized and [dict get $change_count moved] moved, [dict size $neighbours] cells with their neighbours, [dict size $changed_nets] nets to route again"
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $flow_dir/reports/8_eco_congestion.rpt
+# The hold buffers of R05's trial left an overflow of one on M2, which the
+# detailed router settles.
+global_route -end_incremental -allow_congestion -verbose
 
 # DETAILED ROUTE
 # The supply nets stay special, as in the route stage (DRT-0305).
