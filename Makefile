@@ -112,8 +112,9 @@ eco: route
 		$(COMMON_SETTINGS) \
 		-- sh -c '$(RUN_OPENROAD) flow/eco_extract.tcl && $(RUN_OPENROAD) flow/eco.tcl'
 
-# ECO=0 finishes the routed database as it is, without the ECO stage.
-ECO ?= 1
+# The ECO stage has not yet routed a whole design cleanly, so the final
+# stage takes the routed database unless ECO=1 is given.
+ECO ?= 0
 ifeq ($(ECO),0)
 FINAL_STAGE = route
 FINAL_SOURCE = $(FLOW_DIR)/7_route.odb

@@ -93,8 +93,9 @@ database. The flow stages are `make synth scan floorplan pdn gpl place cts
 grt route eco final`, each rerun only when the content of its inputs
 changes. `grt` routes globally and repairs, `route` routes in detail and
 fills, and `eco` repairs what is left on extracted wires and routes only the
-nets it changed. `make final ECO=0` finishes the routed database without the
-ECO stage. Results go to `build/flow/`.
+nets it changed. The ECO stage has not yet finished on a whole design, so
+`make final` takes the routed database as it is unless `ECO=1` is given.
+Results go to `build/flow/`.
 
 `make signoff` builds the final database, runs `signoff run
 signoff/nilgiri_xc.toml` and then the project's own checks (`make checks`),
