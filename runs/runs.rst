@@ -62,3 +62,12 @@ area is the standard-cell area with taps after the stage.
      - 0
      - 8 router violations
      - 44,006 um2 with the RAMs
+   * - R06 first clean detailed route
+     - c3a538c
+     - detailed route, fill and a whole sign-off run
+     - -29.5 ps (extracted)
+     - -64.5 ps (extracted, 7 endpoints, outputs aside)
+     - -9.2 ps (FF, extracted)
+     - 0
+     - 0 router violations, sign-off drc passes
+     - 43,945 um2 with the RAMs (global route)

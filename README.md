@@ -11,19 +11,23 @@ aligned on the overhead multiframe. Configuration and status sit on a register
 ring. The block is one flat level, `nilgiri_xc`, with 16 SRAM macros, on ASAP7
 at 1.125 GHz (SS, 0.63 V, 100 C), in modes `func_a`, `func_b` and `shift`.
 
-![Routed layout](doc/images/r05_final.png)
+![Routed layout](doc/images/r06_final.png)
 
-*Routed layout of run R05, drawn by `scripts/layout_picture.tcl` from
+*Routed layout of run R06, drawn by `scripts/layout_picture.tcl` from
 `build/flow/final.odb`: macro rows on the north and south edges, receive
 port on the west, transmit port on the east.*
 
-**Status: not signed off.** Run R05 took the frozen RTL (80,457 cells at
-synthesis) through the whole flow to GDS: no global route overflow, 8
-router violations at one pin of each 256x256 RAM, and setup -6.40 ps and
-hold met at global route. Its first sign-off run is recorded in
-`runs/r05_routed_smaller_rtl.rst` and every miss is listed in
-`signoff/pending`. The clock tree is over its insertion and skew limits,
-and the mux path loses 25 ps of the core clock's low phase.
+**Status: not signed off.** Run R06 took the frozen RTL (80,154 cells at
+synthesis) to GDS with no global route overflow and no router violation.
+Its whole sign-off run in `func_a`, `func_b` and `shift` at SS, TT and FF
+judged 25 of its 34 checks before it was stopped: DRC, LVS, the grid, IR
+drop, crossings, equivalence with the RTL and the gate-level bench pass, and
+the routing, clocks, sdc, constrained, exceptions, levels, goals, faults and
+record checks had not finished (`runs/r06_first_clean_route.rst`). Setup at
+SS misses by 29.5 ps, hold by 9.2 ps at FF and by up to 74.8 ps in `shift`,
+the clock tree is over its insertion and skew limits, and the mux path loses
+25 ps of the core clock's low phase. Every miss is listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -35,26 +39,26 @@ and the mux path loses 25 ps of the core clock's low phase.
 | Pull to data | at most 3 cycles | exactly 3, checked on every pull | every bench run |
 | Fill threshold to idle edit | within 4 cycles | held by the bench's window rule | bench `fill` |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20; the two survivors (a member enable's reset hold one edge shorter, member 3's clock gate test pin stuck at 1) change nothing seen at the ports | `signoff run --only lock,design,bench,coverage,mutants`, a7f35a0 |
-| Cells | about 50,000, at most 100,000 at synthesis | 80,457 at synthesis, 93,037 placed, 101,742 after global route repair (taps aside) | R05 |
-| Setup, SS, `func_a` | 0 at sign-off, about -44 ps at placement | +1.95 ps at placement, -6.40 ps after global route repair, -24.5 ps extracted (open) | R05 |
-| Setup, SS, `func_b` | 0 | +256.8 ps at placement | R05 |
-| Setup, SS, `shift` | 0 | +474.2 ps at placement | R05 |
-| Hold, FF | 0 | -11.9 ps in func_a, extracted (open) | R05 |
-| Core skew, insertion | 80 ps, 350 ps | 180.0 ps, 518.6 ps at SS in func_a, routed and extracted (open) | R05, `make check-clock` |
-| SLVT share | at most 25% of cells | 1.45% of the logic cells in the final database | R05, `make check-slvt` |
-| Outline | rectangle 1:1.4, 46% at start | die 259.200 x 362.880 um, core 253.800 x 355.320 um (90,180 um2), 1:1.4000, 46.01% | R05 |
+| Cells | about 50,000, at most 100,000 at synthesis | 80,154 at synthesis, 101,033 in the final layout (taps aside) | R06 |
+| Setup, SS, `func_a` | 0 at sign-off, about -44 ps at placement | -12.18 ps after global route repair, -29.5 ps at sign-off, -33.9 ps at the `tx_data` outputs (open) | R06 |
+| Setup, SS, `func_b` | 0 | +283.2 ps at sign-off | R06 |
+| Setup, SS, `shift` | 0 | +467.0 ps at sign-off | R06 |
+| Hold | 0 | -9.2 ps at FF in `func_a` and `func_b`, -74.8 ps at FF in `shift` (open) | R06 |
+| Core skew, insertion | 80 ps, 350 ps | 144.9 ps, 457.0 ps at SS in `func_a`, routed and extracted (open) | R06, `make check-clock` |
+| SLVT share | at most 25% of cells | 1.44% of the logic cells in the final database | R06, `make check-slvt` |
+| Outline | rectangle 1:1.4, 46% at start | die 259.092 x 362.610 um, core 253.692 x 355.050 um (90,073 um2), 1:1.3995, 46.02% | R06 |
 | Signal layers | M1 to M7 | routing layers M2 to M7 set in the database | R03 |
-| Static IR | 3% per rail | not measured | |
-| Scan | 16 chains | 26,044 scan flops in 16 chains, shift simulated through all 16 on the final netlist | R05, `make check-scan` |
+| Static IR | 3% per rail | 1.94% on VDD, 1.49% on VSS (signoff `ir`, static, supplies at the M9 pins) | R06 |
+| Scan | 16 chains | 26,028 scan flops in 16 chains, shift simulated through all 16 on the final netlist | R06, `make check-scan` |
 | Member clock gates | one per member | 8 ICG cells behind `xc_clock_gate` | RTL |
-| Clock switch | no phase under 444 ps, within 8 slower cycles | routed SDF: low phase 418.7 / 426.9 / 430.8 ps at SS / TT / FF, switches within 6.45 ns (open) | R05, `make check-switch` |
+| Clock switch | no phase under 444 ps, within 8 slower cycles | routed SDF: low phase 418.8 / 427.0 / 431.1 ps at SS / TT / FF, switches within 6.45 ns (open) | R06, `make check-switch` |
 
 Every figure above comes from the run named beside it, recorded in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen as of commit a5f54bb. Run R05 was built from the same RTL
-(branch point f2548c4, whose `rtl/` is identical). After the freeze an RTL
+The RTL is frozen as of commit a5f54bb. Runs R05 and R06 were built from the
+same RTL (R05 from branch point f2548c4, whose `rtl/` is identical). After the freeze an RTL
 change needs a reason from a sign-off report, a review finding or a failing
 test, given in its commit message and in the record of the first run that
 uses it.
