@@ -52,17 +52,14 @@ if {[llength $ram_clock_pins] == 0} {
 }
 
 # TRUNK
-# The member gates sit together in the middle of the die, where the trunk
-# ends and the tree of the shared logic starts, so that every branch leaves
-# from one point. The trunk, and any clock input whose loads lie far from
-# its pin, run through a chain of repeaters, up the channel first and then
+# The trunk ends in the middle of the die, where every branch leaves from
+# one point: a buffer for each member gate and for each region of the
+# shared logic. The trunk, and any clock input whose loads lie far from its
+# pin, run through a chain of repeaters, up the channel first and then
 # across.
 set core_box [$block getCoreArea]
 set centre_x [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
 set centre_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
-foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
-  [sta::sta_to_db_inst $gate] setLocation $centre_x $centre_y
-}
 
 set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set repeater_step [expr {110 * [$block getDbUnitsPerMicron]}]
@@ -79,6 +76,15 @@ proc net_source {net} {
     }
   }
   error "Net [$net getName] has no driver"
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
 }
 
 proc net_loads {net} {
@@ -143,23 +149,141 @@ set root_net [[[$block findInst u_clock_control.u_core_mux.u_root.u_or] findITer
 set trunk_net [repeat_net $root_net $centre_x $centre_y]
 puts "Clock repeaters: $repeaters, trunk ends on [$trunk_net getName]"
 
-# The shared logic gets a root buffer of its own beside the member gates.
-# Left to the tree builder, the gates and the flops of the trunk net would
-# each get a tree with its own root, and the gates would sit two buffers
-# further from the trunk.
-set shared_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clock_shared_root]
-$shared_root setLocation $centre_x $centre_y
-$shared_root setPlacementStatus PLACED
-set shared_net [odb::dbNet_create $block clock_shared_net]
-$shared_net setSigType CLOCK
+# SHARED LOGIC REGIONS
+# The shared flops lie in three groups: the receive port, crossbar and
+# counters in the west band, the transmit port along the east edge, and the
+# aligner in the centre band. One tree over all of them spans the die and
+# ends in leaf runs of up to 130 um to both edges. Each band half and the
+# centre get a net of their own instead, fed from the trunk end by a branch
+# buffer and repeaters to the middle of its flops.
+set ram_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set west_edge [tcl::mathfunc::min {*}[lmap box $ram_boxes {$box xMin}]]
+set east_edge [tcl::mathfunc::max {*}[lmap box $ram_boxes {$box xMax}]]
+
+proc shared_region {inst} {
+  lassign [$inst getLocation] x y
+  set half [expr {$y < $::centre_y ? "south" : "north"}]
+  if {$x < $::west_edge} {
+    return west_$half
+  }
+  if {$x > $::east_edge} {
+    return east_$half
+  }
+  return centre
+}
+
+set region_loads [dict create]
 foreach iterm [net_loads $trunk_net] {
-  if {![string match u_clock_control.g_member*.u_gate.u_icg [[$iterm getInst] getName]]} {
-    $iterm disconnect
-    $iterm connect $shared_net
+  set inst [$iterm getInst]
+  if {![string match u_clock_control.g_member*.u_gate.u_icg [$inst getName]]} {
+    dict lappend region_loads [shared_region $inst] $iterm
   }
 }
-[$shared_root findITerm A] connect $trunk_net
-[$shared_root findITerm Y] connect $shared_net
+set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set shared_nets {}
+dict for {region loads} $region_loads {
+  set feed [odb::dbInst_create $block $branch_master clock_branch_$region]
+  $feed setLocation $centre_x $centre_y
+  $feed setPlacementStatus PLACED
+  set region_net [odb::dbNet_create $block clock_shared_${region}_net]
+  $region_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $region_net
+  }
+  [$feed findITerm A] connect $trunk_net
+  [$feed findITerm Y] connect $region_net
+  set tree_net [repeat_net $region_net {*}[load_centre $region_net]]
+  lappend shared_nets $tree_net
+  puts "Shared region $region: [llength $loads] sinks on [$tree_net getName]"
+}
+
+# MEMBER GATE BRANCHES
+# Each member gate sits 60 to 110 um from the end of the trunk, between the
+# two groups of its flops. It gets a buffer of its own at the trunk end, as
+# the shared regions have, so that the branch wires load those buffers and
+# not the last repeater.
+set branches 0
+foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
+  set iterm [[sta::sta_to_db_inst $gate] findITerm CLK]
+  set name clock_branch_[incr branches]
+  set branch [odb::dbInst_create $block $branch_master $name]
+  $branch setLocation $centre_x $centre_y
+  $branch setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block ${name}_net]
+  $branch_net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $branch_net
+  [$branch findITerm A] connect $trunk_net
+  [$branch findITerm Y] connect $branch_net
+}
+
+# MEMBER TREES
+# Most of a member's flops lie beside its RAMs and towards its transmit
+# slice, and the rest towards the crossbar or the aligner. One tree over
+# both spans up to 200 um and ends in long leaf runs. Each member's sinks
+# are split in two by a two-means on their locations, and each group gets
+# a root buffer at its centre. The gate sits between the two.
+proc split_loads {loads} {
+  set points [lmap iterm $loads {[$iterm getInst] getLocation}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  lassign [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] x_low x_high
+  lassign [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] y_low y_high
+  if {$x_high - $x_low > $y_high - $y_low} {
+    set centres [list [list $x_low [expr {($y_low + $y_high) / 2}]] [list $x_high [expr {($y_low + $y_high) / 2}]]]
+  } else {
+    set centres [list [list [expr {($x_low + $x_high) / 2}] $y_low] [list [expr {($x_low + $x_high) / 2}] $y_high]]
+  }
+  for {set pass 0} {$pass < 12} {incr pass} {
+    lassign $centres first second
+    set group(0) {}
+    set group(1) {}
+    array set sum {x0 0 y0 0 x1 0 y1 0}
+    foreach iterm $loads point $points {
+      lassign $point x y
+      set to_first [expr {abs($x - [lindex $first 0]) + abs($y - [lindex $first 1])}]
+      set to_second [expr {abs($x - [lindex $second 0]) + abs($y - [lindex $second 1])}]
+      set side [expr {$to_first <= $to_second ? 0 : 1}]
+      lappend group($side) $iterm
+      incr sum(x$side) $x
+      incr sum(y$side) $y
+    }
+    set centres {}
+    foreach side {0 1} {
+      set count [expr {max([llength $group($side)], 1)}]
+      lappend centres [list [expr {$sum(x$side) / $count}] [expr {$sum(y$side) / $count}]]
+    }
+  }
+  return [list [list $group(0) $group(1)] $centres]
+}
+
+set member_nets {}
+foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
+  set gate_inst [sta::sta_to_db_inst $gate]
+  set gated_net [[$gate_inst findITerm GCLK] getNet]
+  regexp {g_member\\?\[([0-9]+)\\?\]} [$gate_inst getName] -> member
+  lassign [split_loads [net_loads $gated_net]] groups centres
+  foreach group $groups centre $centres side {0 1} {
+    set name clock_member_${member}_$side
+    set group_root [odb::dbInst_create $block $branch_master ${name}_root]
+    $group_root setLocation {*}$centre
+    $group_root setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block ${name}_net]
+    $group_net setSigType CLOCK
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    [$group_root findITerm A] connect $gated_net
+    [$group_root findITerm Y] connect $group_net
+    lappend member_nets $group_net
+    puts [format "Member %d group %d: %d sinks around (%.1f, %.1f) um" $member $side [llength $group] \
+      [expr {[lindex $centre 0] / double([$block getDbUnitsPerMicron])}] [expr {[lindex $centre 1] / double([$block getDbUnitsPerMicron])}]]
+  }
+  $gate_inst setLocation [expr {([lindex $centres 0 0] + [lindex $centres 1 0]) / 2}] \
+    [expr {([lindex $centres 0 1] + [lindex $centres 1 1]) / 2}]
+}
 
 # CLOCK TREE
 # The platform estimates clock wires at 51 ohm/um. The trunk runs on M6 and
@@ -169,10 +293,8 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 unset_dont_use $clock_buffers
 # The tree builder splits its net list at spaces, so the names, some with
 # escaped brackets, are joined rather than passed as a Tcl list.
-set tree_nets [list $shared_net [[[$block findInst u_clock_control.u_ring_mux.u_mux] findITerm Y] getNet]]
-foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
-  lappend tree_nets [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet]
-}
+set tree_nets [concat $shared_nets [list [[[$block findInst u_clock_control.u_ring_mux.u_mux] findITerm Y] getNet]]]
+set tree_nets [concat $tree_nets $member_nets]
 # Clusters of up to 30 sinks within 50 um keep each member tree to four
 # levels. Larger clusters spread the leaves further than they saved.
 clock_tree_synthesis \
@@ -187,40 +309,34 @@ clock_tree_synthesis \
 set_dont_use $dont_use_cells
 report_cts
 
-# TRUNK BRANCHES
-# The tree builder moves each member gate to the middle of its own tree,
-# 80 to 150 um from the end of the trunk. Each gate and the shared root
-# get a buffer of their own at the trunk end, so that the branch wires
-# load those buffers and not the last repeater.
-set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-lassign [net_source $trunk_net] trunk_x trunk_y
-set branches 0
-foreach iterm [net_loads $trunk_net] {
-  set name clock_branch_[incr branches]
-  set branch [odb::dbInst_create $block $branch_master $name]
-  $branch setLocation $trunk_x $trunk_y
-  $branch setPlacementStatus PLACED
-  set branch_net [odb::dbNet_create $block ${name}_net]
-  $branch_net setSigType CLOCK
-  $iterm disconnect
-  $iterm connect $branch_net
-  [$branch findITerm A] connect $trunk_net
-  [$branch findITerm Y] connect $branch_net
+# ROOT BUFFERS
+# The tree builder puts a root buffer at the start of every tree, beside
+# the gate or repeater that drives it. That buffer is taken out and its
+# driver moved to its place, which saves one stage in every branch.
+foreach net $tree_nets {
+  set loads [net_loads $net]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set root_buffer [[lindex $loads 0] getInst]
+  if {![string match clkbuf_0_* [$root_buffer getName]]} {
+    continue
+  }
+  set buffer_net [[$root_buffer findITerm Y] getNet]
+  foreach iterm [net_loads $buffer_net] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set driver [[net_driver $net] getInst]
+  $driver setLocation {*}[$root_buffer getLocation]
+  odb::dbInst_destroy $root_buffer
+  odb::dbNet_destroy $buffer_net
 }
 
 # RAM CLOCKS ON THE REGISTER TREE
 # Each RAM gets a buffer of its own, driven from the parent net of the leaf
 # buffer nearest its clock pin. Its latency then matches the flops on that
 # leaf.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 foreach entry $ram_clock_pins {
   lassign $entry ram_pin root_net
   set ram [$ram_pin getInst]
@@ -281,6 +397,62 @@ foreach entry $ram_clock_pins {
 detailed_placement
 estimate_parasitics -placement
 
+# BALANCING
+# Each tree is delayed from the input of its member gate or root repeater,
+# and each leaf from the input of its leaf buffer. One BUFx4 in front of a
+# buffer adds about 24 ps at SS. The ring tree is left as it is.
+source [file dirname [info script]]/cts_balance.tcl
+set balance_step 24.0
+set_propagated_clock [all_clocks]
+set ring_net [[[$block findInst u_clock_control.u_ring_mux.u_mux] findITerm Y] getNet]
+set core_trees {}
+foreach net $tree_nets {
+  if {$net eq $ring_net} {
+    continue
+  }
+  set driver [[net_driver $net] getInst]
+  set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+  lappend core_trees [$driver findITerm $input] $net
+}
+set core_nets [dict values $core_trees]
+set target [core_latest $core_nets]
+set added [balance_groups $core_trees $target 15.0]
+estimate_parasitics -placement
+
+set leaves {}
+foreach net $core_nets {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [net_loads $current] {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set ends_here 0
+      foreach load [net_loads $output] {
+        set master [[$load getInst] getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+          set ends_here 1
+        }
+      }
+      if {$ends_here} {
+        lappend leaves $iterm $output
+      } else {
+        lappend pending $output
+      }
+    }
+  }
+}
+incr added [balance_groups $leaves $target 5.0]
+puts [format "Delay buffers: %d to %.1f ps, %d leaf buffers" $added $target [expr {[llength $leaves] / 2}]]
+detailed_placement
+estimate_parasitics -placement
+
 # PROPAGATED CLOCKS
 # The port budgets count from the mean clock arrival at the registers, so
 # the mode SDC is read again once the tree is built.
@@ -301,10 +473,10 @@ check_supply_pins
 
 # TRUNK ROUTING RULE
 # The trunk, from the OR3 through its repeaters and branch buffers to the
-# member gates and the shared root, takes double width and spacing on M6
-# and M7. With the rule on every net above the leaves, or with those nets
-# held to M6 and M7, global routing kept 51 and 364 overflows in the RAM
-# channels. The rule is set only now, because timing repair stops on a
+# member gates and the roots of the shared regions, takes double width and
+# spacing on M6 and M7. With the rule on every net above the leaves, or with
+# those nets held to M6 and M7, global routing kept 51 and 364 overflows in
+# the RAM channels. The rule is set only now, because timing repair stops on a
 # tree that carries one (ODB-0445).
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
