@@ -296,7 +296,9 @@ unset_dont_use $clock_buffers
 set tree_nets [concat $shared_nets [list [[[$block findInst u_clock_control.u_ring_mux.u_mux] findITerm Y] getNet]]]
 set tree_nets [concat $tree_nets $member_nets]
 # Clusters of up to 30 sinks within 50 um keep each member tree to four
-# levels. Larger clusters spread the leaves further than they saved.
+# levels. Larger clusters spread the leaves further than they saved. The
+# leaf buffer is a BUFx12f, because a BUFx8 took about 40 ps to its 30
+# flops.
 clock_tree_synthesis \
   -clk_nets [join [lmap net $tree_nets {$net getName}]] \
   -buf_list $clock_buffers \
@@ -304,6 +306,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
   -sink_clustering_max_diameter 50 \
+  -sink_clustering_buffer BUFx12f_ASAP7_75t_SL \
   -repair_clock_nets \
   -apply_ndr none
 set_dont_use $dont_use_cells
