@@ -173,8 +173,8 @@ Results
      - +0.67 / +9.88
      - 996
 
-In func_b the stage run of a3a59c1 gives 378.2 to 422.6 ps of insertion
-from clk_pll_b and the same 44.4 ps of skew, with +217.8 ps of setup (5fa5db8:
+In func_b the stage run of a3a59c1 gives 378.2 to 422.6 ps of insertion from
+clk_pll_b and the same 44.4 ps of skew, with +217.8 ps of setup (5fa5db8:
 426.3 ps and 55.5 ps). The baseline database was replaced before func_b was
 measured on it, so the table has no func_b baseline (R05 differed between
 the modes by 0.2 ps). From the report of the stage run of a3a59c1 in
@@ -202,12 +202,12 @@ root and the members 127 to 226 ps from their gates.
 What is still missing
 ---------------------
 
-Insertion is about 73 ps over its limit in both modes. Without balancing, the
-member trees end latest: after the trunk end, a member sink sits behind a
-branch buffer, the gate, a group root, two or three tree levels and a
-leaf buffer with 30 flops, about eight stages from the OR3. The shared regions end 30 to 60 ps earlier. Shorter
-member trees need the members' flops placed closer together, which this
-study did not try:
+Insertion is about 73 ps over its limit in both modes. Without balancing,
+the member trees end latest: after the trunk end, a member sink sits behind
+a branch buffer, the gate, a group root, two or three tree levels and a leaf
+buffer with 30 flops, about eight stages from the OR3. The shared regions
+end 30 to 60 ps earlier. Shorter member trees need the members' flops placed
+closer together, which this study did not try:
 
 - We did not run a placement with member fences. The member logic reaches
   both ends of the die by function: member 0's monitor and fill registers
