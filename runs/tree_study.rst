@@ -1,5 +1,5 @@
-Core clock tree study on the R05 netlist
-========================================
+Core clock tree study on the R06 placement
+==========================================
 
 The core clock must reach every core sink, the 16 RAM clock pins included,
 within 350 ps of either PLL pin and with at most 80 ps of skew, in func_a
