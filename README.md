@@ -125,7 +125,7 @@ from the routed database (`make parasitics`), and each timing view is written
 in an OpenROAD session with only its corner loaded. The kit has one set of
 extraction rules, so the three SPEF files hold the same wire parasitics.
 
-`make port-latency RUN=R05` measures the clock arrival at the port registers
+`make port-latency RUN=R06` measures the clock arrival at the port registers
 of `func_a` and `func_b` at SS, TT and FF on the routed database and writes
 `doc/port_latency.rst`, the latency that the integration notes publish for the
 neighbours' clock trees. RUN names the run that built `build/flow/final.odb`.
