@@ -20,14 +20,17 @@ port on the west, transmit port on the east.*
 **Status: not signed off.** Run R06 took the frozen RTL (80,154 cells at
 synthesis) to GDS with no global route overflow and no router violation.
 Its whole sign-off run in `func_a`, `func_b` and `shift` at SS, TT and FF
-judged 25 of its 34 checks before it was stopped: DRC, LVS, the grid, IR
-drop, crossings, equivalence with the RTL and the gate-level bench pass, and
-the routing, clocks, sdc, constrained, exceptions, levels, goals, faults and
-record checks had not finished (`runs/r06_first_clean_route.rst`). Setup at
+ran to its end in 4 h 40 min and ends in SIGNOFF FAIL: 24 checks pass, among
+them DRC, LVS, routing, the grid, IR drop, crossings, the constraint audits
+(sdc, constrained, exceptions), equivalence with the RTL and the gate-level
+bench; clocks fails, and slack and electrical are open
+(`runs/r06_first_clean_route.rst`, figures in `runs/signoff.csv`). Setup at
 SS misses by 29.5 ps, hold by 9.2 ps at FF and by up to 74.8 ps in `shift`,
-the clock tree is over its insertion and skew limits, and the mux path loses
-25 ps of the core clock's low phase. Every miss is listed in
-`signoff/pending`.
+the clock tree is over its insertion, skew, port skew and clock slew limits,
+and the mux path loses 25 ps of the core clock's low phase. Every miss is
+listed in `signoff/pending`. Run R07 (`runs/r07_port_buffers_and_shift_hold.rst`)
+rebuilds the layout from the clock tree stage with the PLL port buffers, a
+slew margin and a shift hold stage, and has not yet been judged by sign-off.
 
 ## Targets and results
 
