@@ -18,7 +18,7 @@ SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl) /opt/signoff/sdc.tcl
 COMMON_SETTINGS = --setting FLOW_DIR=$(FLOW_DIR) --setting FLOW_CORNER=$(FLOW_CORNER) \
 	--setting DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: all synth scan floorplan pdn gpl place place-report cts grt route eco final signoff bench ci ci-flow synth-timing clean \
+.PHONY: all synth scan floorplan pdn gpl place place-report cts grt grt-shift route eco final signoff bench ci ci-flow synth-timing clean \
 	checks check-scan check-reset check-switch check-clock check-slvt
 
 all: place
@@ -97,8 +97,16 @@ grt: cts
 		$(COMMON_SETTINGS) \
 		-- $(RUN_OPENROAD) flow/grt.tcl
 
-route: grt
-	$(STAGE) route --inputs flow/route.tcl flow/setup.tcl flow/config.mk $(FLOW_DIR)/7_1_grt.odb \
+# Hold in the shift mode, on the same global route, in a session of its own.
+grt-shift: grt
+	$(STAGE) grt_shift --inputs flow/grt_shift.tcl flow/setup.tcl flow/config.mk flow/cts_corners.tcl \
+		flow/cts_repair.tcl $(SDC_FILES) $(FLOW_DIR)/7_1_grt.odb \
+		--outputs $(FLOW_DIR)/7_2_grt.odb \
+		$(COMMON_SETTINGS) \
+		-- $(RUN_OPENROAD) flow/grt_shift.tcl
+
+route: grt-shift
+	$(STAGE) route --inputs flow/route.tcl flow/setup.tcl flow/config.mk $(FLOW_DIR)/7_2_grt.odb \
 		--outputs $(FLOW_DIR)/7_route.odb \
 		$(COMMON_SETTINGS) \
 		-- $(RUN_OPENROAD) flow/route.tcl

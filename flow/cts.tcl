@@ -141,8 +141,38 @@ proc load_centre {net} {
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
-foreach port {clk_pll_a clk_pll_b clk_scan} {
+# PORT BUFFERS
+# The placement stage buffers no clock input, so each PLL pin met the clock
+# mux's gate with only a wire between (sign-off's port_buffers failed on
+# R06). Each PLL pin now drives one buffer at the pin, and the buffer drives
+# the mux side and any repeaters after it. The two sides get the same
+# buffer, so that the mux sees the same delay from either PLL.
+set port_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+foreach port {clk_pll_a clk_pll_b} {
   set net [[$block findBTerm $port] getNet]
+  set loads [net_loads $net]
+  if {[llength $loads] == 0} {
+    error "Clock port $port drives no cell"
+  }
+  set buffer [odb::dbInst_create $block $port_buffer_master clock_port_buffer_$port]
+  $buffer setLocation {*}[net_source $net]
+  $buffer setPlacementStatus PLACED
+  set buffered_net [odb::dbNet_create $block clock_port_buffer_${port}_net]
+  $buffered_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
+  puts "Port buffer on $port: [llength $loads] loads"
+}
+
+foreach net [list [[$block findBTerm clk_pll_a] getNet] [[$block findBTerm clk_pll_b] getNet] \
+    [[$block findBTerm clk_scan] getNet]] {
+  if {[llength [net_loads $net]] == 1 && [string match clock_port_buffer_* [[[lindex [net_loads $net] 0] getInst] getName]]} {
+    set net [[[[lindex [net_loads $net] 0] getInst] findITerm Y] getNet]
+  }
   repeat_net $net {*}[load_centre $net]
 }
 set root_net [[[$block findInst u_clock_control.u_core_mux.u_root.u_or] findITerm Y] getNet]

@@ -7,9 +7,13 @@
 # case analysis is lifted for this repair and set again as func_a sets it,
 # because the SDC cannot be read a third time once its port delays name a
 # reference pin.
+#
+# Slews are repaired with a margin of 30%: on R06 the routed, extracted
+# slews of 32 receive lane inputs reached 0.416 ns at SS against 0.32 ns,
+# where the estimate after global routing had passed them.
 proc repair_electrical {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design
+  repair_design -slew_margin 30
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 

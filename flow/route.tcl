@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-read_stage_db $flow_dir/7_1_grt.odb
+read_stage_db $flow_dir/7_2_grt.odb
 set block [ord::get_db_block]
 
 # SUPPLY NETS
