@@ -132,10 +132,48 @@ foreach net [$block getNets] {
     $net setSpecial
   }
 }
+# The router can still stop on a pin without an access point on a net that
+# was left routed (DRT-1231). The wires of that cell's nets and of its
+# neighbours' nets are then taken out as well, and the router runs again
+# on their guides, at most three times.
+proc release_cell_nets {inst} {
+  set box [$inst getBBox]
+  set released 0
+  foreach other [$::block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box yMin] != [$box yMin] || [$other_box xMax] < [$box xMin] - $::reach ||
+        [$other_box xMin] > [$box xMax] + $::reach} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr released
+      }
+    }
+  }
+  return $released
+}
+
 if {$changed_cells > 0} {
-  detailed_route \
-    -output_drc $flow_dir/reports/8_eco_drc.rpt \
-    -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $flow_dir/reports/8_eco_route_$attempt.log
+    if {![catch {tee -file $route_log {detailed_route -output_drc $flow_dir/reports/8_eco_drc.rpt -verbose 1}} message]} {
+      break
+    }
+    set handle [open $route_log]
+    set route_output [read $handle]
+    close $handle
+    if {$attempt == 3 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $route_output -> pin_inst_name]} {
+      error $message
+    }
+    set pin_inst [$block findInst [string map {\\ {}} $pin_inst_name]]
+    if {$pin_inst eq "NULL"} {
+      error $message
+    }
+    puts "ECO: the router stopped at $pin_inst_name without an access point; [release_cell_nets $pin_inst] nets around it are routed again"
+  }
   puts "Router violations after the ECO: [detailed_route_num_drvs]"
 }
 
