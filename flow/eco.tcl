@@ -32,9 +32,12 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-global_route -start_incremental
+# The repairs run before the incremental global route starts. Started
+# first, it handed the rebuffering its routes, which do not reach every pin
+# of a routed database (RSZ-0074 on R07).
 repair_stage_timing
 repair_scan_hold
+global_route -start_incremental
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] &&
