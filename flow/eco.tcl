@@ -35,7 +35,13 @@ foreach inst [$block getInsts] {
 # The repairs run before the incremental global route starts. Started
 # first, it handed the rebuffering its routes, which do not reach every pin
 # of a routed database (RSZ-0074 on R07).
-repair_stage_timing
+# Buffer removal is left out of the setup repair: without global routes its
+# slew estimate crashed the repair on R07's routed database.
+unset_dont_use [get_lib_cells $::slvt_repair_cells]
+repair_timing -setup -skip_buffer_removal
+set_dont_use $::dont_use_cells
+repair_timing -hold -hold_margin 10
+report_stage_timing
 repair_scan_hold
 global_route -start_incremental
 foreach inst [$block getInsts] {
