@@ -16,7 +16,7 @@ set clock_cells {
   u_clock_control.u_core_mux.u_side_*.u_gate.u_icg ICGx2_ASAP7_75t_SL
   u_clock_control.u_core_mux.u_scan_gate.u_icg     ICGx2_ASAP7_75t_SL
   u_clock_control.u_core_mux.u_root.u_or           OR3x4_ASAP7_75t_SL
-  u_clock_control.g_member*.u_gate.u_icg           ICGx4_ASAP7_75t_SL
+  u_clock_control.g_member*.u_gate.u_icg           ICGx8DC_ASAP7_75t_SL
   u_clock_control.u_ring_mux.u_mux                 AO22x2_ASAP7_75t_SL
 }
 foreach {pattern master_name} $clock_cells {
@@ -228,74 +228,146 @@ dict for {region loads} $region_loads {
   puts "Shared region $region: [llength $loads] sinks on [$tree_net getName]"
 }
 
-# MEMBER GATE BRANCHES
-# Each member gate sits 60 to 110 um from the end of the trunk, between the
-# two groups of its flops. It gets a buffer of its own at the trunk end, as
-# the shared regions have, so that the branch wires load those buffers and
-# not the last repeater.
-set branches 0
+# MEMBER GATES
+# The member gates sit at the trunk end, on the trunk net itself. Each was
+# an ICGx4 between the groups of its member, fed by a branch buffer, and
+# drove up to 180 um of wire to its group roots (about 67 ps at SS). An
+# ICGx8DC beside the last repeater drives only the first hop towards its
+# member instead.
+set hub_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+[[net_driver $trunk_net] getInst] swapMaster $hub_master
 foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
-  set iterm [[sta::sta_to_db_inst $gate] findITerm CLK]
-  set name clock_branch_[incr branches]
-  set branch [odb::dbInst_create $block $branch_master $name]
-  $branch setLocation $centre_x $centre_y
-  $branch setPlacementStatus PLACED
-  set branch_net [odb::dbNet_create $block ${name}_net]
-  $branch_net setSigType CLOCK
-  $iterm disconnect
-  $iterm connect $branch_net
-  [$branch findITerm A] connect $trunk_net
-  [$branch findITerm Y] connect $branch_net
+  [sta::sta_to_db_inst $gate] setLocation $centre_x $centre_y
 }
 
 # MEMBER TREES
-# Most of a member's flops lie beside its RAMs and towards its transmit
-# slice, and the rest towards the crossbar or the aligner. One tree over
-# both spans up to 200 um and ends in long leaf runs. Each member's sinks
-# are split in two by a two-means on their locations, and each group gets
-# a root buffer at its centre. The gate sits between the two.
-proc split_loads {loads} {
+# A member's flops fill its RAM column, and some lie towards the crossbar
+# or the aligner, up to 130 um away. Its rising-edge sinks are split into
+# four groups by a k-means on their locations, and its falling-edge sinks
+# (the RAM write data beside the RAMs) into two groups of their own, whose
+# trees are shallower. The gate drives a repeater chain to a hub buffer in
+# the middle of the group centres, and the hub drives a root buffer at the
+# centre of each group.
+proc split_loads {loads count} {
   set points [lmap iterm $loads {[$iterm getInst] getLocation}]
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
-  lassign [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] x_low x_high
-  lassign [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] y_low y_high
-  if {$x_high - $x_low > $y_high - $y_low} {
-    set centres [list [list $x_low [expr {($y_low + $y_high) / 2}]] [list $x_high [expr {($y_low + $y_high) / 2}]]]
-  } else {
-    set centres [list [list [expr {($x_low + $x_high) / 2}] $y_low] [list [expr {($x_low + $x_high) / 2}] $y_high]]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend centres [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $count)}]]
   }
-  for {set pass 0} {$pass < 12} {incr pass} {
-    lassign $centres first second
-    set group(0) {}
-    set group(1) {}
-    array set sum {x0 0 y0 0 x1 0 y1 0}
+  for {set pass 0} {$pass < 16} {incr pass} {
+    array unset group
+    array unset sum
+    for {set index 0} {$index < $count} {incr index} {
+      set group($index) {}
+      set sum(x$index) 0
+      set sum(y$index) 0
+    }
     foreach iterm $loads point $points {
       lassign $point x y
-      set to_first [expr {abs($x - [lindex $first 0]) + abs($y - [lindex $first 1])}]
-      set to_second [expr {abs($x - [lindex $second 0]) + abs($y - [lindex $second 1])}]
-      set side [expr {$to_first <= $to_second ? 0 : 1}]
-      lappend group($side) $iterm
-      incr sum(x$side) $x
-      incr sum(y$side) $y
+      set best 0
+      set best_distance {}
+      for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $centres $index] centre_x centre_y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lappend group($best) $iterm
+      incr sum(x$best) $x
+      incr sum(y$best) $y
     }
-    set centres {}
-    foreach side {0 1} {
-      set count [expr {max([llength $group($side)], 1)}]
-      lappend centres [list [expr {$sum(x$side) / $count}] [expr {$sum(y$side) / $count}]]
+    set moved {}
+    for {set index 0} {$index < $count} {incr index} {
+      set members [llength $group($index)]
+      if {$members == 0} {
+        lappend moved [lindex $centres $index]
+      } else {
+        lappend moved [list [expr {$sum(x$index) / $members}] [expr {$sum(y$index) / $members}]]
+      }
+    }
+    set centres $moved
+  }
+  set groups {}
+  set kept {}
+  for {set index 0} {$index < $count} {incr index} {
+    if {[llength $group($index)]} {
+      lappend groups $group($index)
+      lappend kept [lindex $centres $index]
     }
   }
-  return [list [list $group(0) $group(1)] $centres]
+  return [list $groups $kept]
 }
 
+set falling_sinks [dict create]
+foreach pin [all_registers -fall_clock core -clock_pins] {
+  dict set falling_sinks [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+}
+set member_step [expr {120 * [$block getDbUnitsPerMicron]}]
 set member_nets {}
 foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
   set gate_inst [sta::sta_to_db_inst $gate]
   set gated_net [[$gate_inst findITerm GCLK] getNet]
   regexp {g_member\\?\[([0-9]+)\\?\]} [$gate_inst getName] -> member
-  lassign [split_loads [net_loads $gated_net]] groups centres
-  foreach group $groups centre $centres side {0 1} {
+  set rising {}
+  set falling {}
+  foreach iterm [net_loads $gated_net] {
+    if {[dict exists $falling_sinks [[$iterm getInst] getName]]} {
+      lappend falling $iterm
+    } else {
+      lappend rising $iterm
+    }
+  }
+  lassign [split_loads $rising 4] groups centres
+  if {[llength $falling]} {
+    lassign [split_loads $falling 2] falling_groups falling_centres
+    lappend groups {*}$falling_groups
+    lappend centres {*}$falling_centres
+  }
+  set hub_xs [lmap centre $centres {lindex $centre 0}]
+  set hub_ys [lmap centre $centres {lindex $centre 1}]
+  set hub_x [expr {([tcl::mathfunc::min {*}$hub_xs] + [tcl::mathfunc::max {*}$hub_xs]) / 2}]
+  set hub_y [expr {([tcl::mathfunc::min {*}$hub_ys] + [tcl::mathfunc::max {*}$hub_ys]) / 2}]
+
+  set hub_net [repeat_net $gated_net $hub_x $hub_y]
+  if {$hub_net eq $gated_net} {
+    set hub [odb::dbInst_create $block $hub_master clock_member_${member}_hub]
+    $hub setLocation $hub_x $hub_y
+    $hub setPlacementStatus PLACED
+    set hub_net [odb::dbNet_create $block clock_member_${member}_hub_net]
+    $hub_net setSigType CLOCK
+    foreach iterm [net_loads $gated_net] {
+      $iterm disconnect
+      $iterm connect $hub_net
+    }
+    [$hub findITerm A] connect $gated_net
+    [$hub findITerm Y] connect $hub_net
+  } else {
+    set hub [[net_driver $hub_net] getInst]
+    $hub swapMaster $hub_master
+    $hub rename clock_member_${member}_hub
+  }
+
+  set side 0
+  foreach group $groups centre $centres {
     set name clock_member_${member}_$side
+    set feed_net $hub_net
+    lassign $centre group_x group_y
+    if {abs($group_x - $hub_x) + abs($group_y - $hub_y) > $member_step} {
+      set feed [odb::dbInst_create $block $branch_master ${name}_feed]
+      $feed setLocation [expr {($group_x + $hub_x) / 2}] [expr {($group_y + $hub_y) / 2}]
+      $feed setPlacementStatus PLACED
+      set feed_net [odb::dbNet_create $block ${name}_feed_net]
+      $feed_net setSigType CLOCK
+      [$feed findITerm A] connect $hub_net
+      [$feed findITerm Y] connect $feed_net
+    }
     set group_root [odb::dbInst_create $block $branch_master ${name}_root]
     $group_root setLocation {*}$centre
     $group_root setPlacementStatus PLACED
@@ -305,14 +377,13 @@ foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
       $iterm disconnect
       $iterm connect $group_net
     }
-    [$group_root findITerm A] connect $gated_net
+    [$group_root findITerm A] connect $feed_net
     [$group_root findITerm Y] connect $group_net
     lappend member_nets $group_net
     puts [format "Member %d group %d: %d sinks around (%.1f, %.1f) um" $member $side [llength $group] \
-      [expr {[lindex $centre 0] / double([$block getDbUnitsPerMicron])}] [expr {[lindex $centre 1] / double([$block getDbUnitsPerMicron])}]]
+      [expr {$group_x / double([$block getDbUnitsPerMicron])}] [expr {$group_y / double([$block getDbUnitsPerMicron])}]]
+    incr side
   }
-  $gate_inst setLocation [expr {([lindex $centres 0 0] + [lindex $centres 1 0]) / 2}] \
-    [expr {([lindex $centres 0 1] + [lindex $centres 1 1]) / 2}]
 }
 
 # CLOCK TREE

@@ -7,14 +7,28 @@
 set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set balance_buffers 0
 
-# The latest rising arrival of the core clock at a pin, in ps.
+# The latest arrival of the core clock's active edge at a clock pin, in ps
+# after that edge. The falling-edge registers (the RAM write data in every
+# member) are timed by their own edge, which leaves the mux OR3 about 25 ps
+# later than the rising one, and would be balanced wrongly by the rising
+# edge.
 proc core_arrival {pin} {
+  if {![info exists ::fall_edge_pins]} {
+    set ::fall_edge_pins [dict create]
+    foreach fall_pin [all_registers -fall_clock core -clock_pins] {
+      dict set ::fall_edge_pins [get_full_name $fall_pin] 1
+    }
+  }
+  set falling [dict exists $::fall_edge_pins [get_full_name $pin]]
+  set edge [expr {$falling ? "fall" : "rise"}]
+  set mark [expr {$falling ? {v} : {\^}}]
+  set edge_time [expr {$falling ? [lindex [[get_clocks core] waveform] 1] : 0.0}]
   set latest ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp {^\d+ \S+ \^max core \^ \(clock prop\)} [$path tag]]} {
-      set time [expr {[$path arrival] * 1e12}]
+    if {[regexp [format {^\d+ \S+ %smax core %s \(clock prop\)} $mark $mark] [$path tag]]} {
+      set time [expr {([$path arrival] - $edge_time) * 1e12}]
       if {$latest eq "" || $time > $latest} {
         set latest $time
       }
