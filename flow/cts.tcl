@@ -93,12 +93,15 @@ proc net_loads {net} {
 
 # The net that reaches the loads, which is the net itself when they are
 # within one step of its source.
-proc repeat_net {net to_x to_y} {
+proc repeat_net {net to_x to_y {step {}}} {
+  if {$step eq {}} {
+    set step $::repeater_step
+  }
   lassign [net_source $net] from_x from_y
   set rise [expr {$to_y - $from_y}]
   set run [expr {$to_x - $from_x}]
   set length [expr {abs($rise) + abs($run)}]
-  set hops [expr {int(ceil(double($length) / $::repeater_step))}]
+  set hops [expr {int(ceil(double($length) / $step))}]
   if {$hops < 2} {
     return $net
   }
@@ -229,15 +232,22 @@ dict for {region loads} $region_loads {
 }
 
 # MEMBER GATES
-# The member gates sit at the trunk end, on the trunk net itself. Each was
-# an ICGx4 between the groups of its member, fed by a branch buffer, and
-# drove up to 180 um of wire to its group roots (about 67 ps at SS). An
-# ICGx8DC beside the last repeater drives only the first hop towards its
-# member instead.
+# Each member gate is an ICGx8DC beside the trunk repeater nearest to its
+# member. The gates of the south members hang on the first repeater, 75 um
+# short of the trunk end, so that their clock does not run up to the middle
+# of the die and back. They are fed by a tap buffer there, because the four
+# gate inputs (24 fF) on the repeater itself slowed the trunk by 9 ps. The gates were ICGx4
+# between the groups of their members, fed by branch buffers, and drove up
+# to 180 um of wire to the group roots (about 67 ps at SS).
 set hub_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 [[net_driver $trunk_net] getInst] swapMaster $hub_master
-foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
-  [sta::sta_to_db_inst $gate] setLocation $centre_x $centre_y
+set trunk_nodes {}
+set taps [dict create]
+set node_net $root_net
+while {$node_net ne $trunk_net} {
+  set repeater [[lindex [net_loads $node_net] 0] getInst]
+  set node_net [[$repeater findITerm Y] getNet]
+  lappend trunk_nodes $repeater $node_net
 }
 
 # MEMBER TREES
@@ -245,9 +255,9 @@ foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
 # or the aligner, up to 130 um away. Its rising-edge sinks are split into
 # four groups by a k-means on their locations, and its falling-edge sinks
 # (the RAM write data beside the RAMs) into two groups of their own, whose
-# trees are shallower. The gate drives a repeater chain to a hub buffer in
-# the middle of the group centres, and the hub drives a root buffer at the
-# centre of each group.
+# trees are shallower. The gate drives a hub buffer in the middle of the
+# group centres, and the hub drives a root buffer at the centre of each
+# group.
 proc split_loads {loads count} {
   set points [lmap iterm $loads {[$iterm getInst] getLocation}]
   set xs [lmap point $points {lindex $point 0}]
@@ -305,11 +315,60 @@ proc split_loads {loads count} {
   return [list $groups $kept]
 }
 
+# GROUP TREES
+# The tree builder gave a falling-edge group of 150 flops a root, a level of
+# buffers with three loads each, and the leaves, and in the larger groups a
+# BUFx12f drove eleven leaves over 80 um. Each member group is built here
+# instead: a BUFx12f leaf over each cluster of about 20 sinks, found by
+# k-means, and a level of BUFx16f between the root and the leaves where a
+# group has more than ten leaves.
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set middle_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+
+proc clock_buffer {master name location input_net loads} {
+  set buffer [odb::dbInst_create $::block $master $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $::block ${name}_net]
+  $output_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  return $buffer
+}
+
+proc build_group_tree {net name} {
+  set loads [net_loads $net]
+  set leaf_count [expr {int(ceil([llength $loads] / 20.0))}]
+  lassign [split_loads $loads $leaf_count] clusters centres
+  set leaf_inputs {}
+  set index 0
+  foreach cluster $clusters centre $centres {
+    set leaf [clock_buffer $::leaf_master ${name}_leaf_$index $centre $net $cluster]
+    lappend leaf_inputs [$leaf findITerm A]
+    incr index
+  }
+  if {[llength $leaf_inputs] <= 10} {
+    return
+  }
+  set middle_count [expr {int(ceil([llength $leaf_inputs] / 8.0))}]
+  lassign [split_loads $leaf_inputs $middle_count] clusters centres
+  set index 0
+  foreach cluster $clusters centre $centres {
+    clock_buffer $::middle_master ${name}_middle_$index $centre $net $cluster
+    incr index
+  }
+}
+
 set falling_sinks [dict create]
 foreach pin [all_registers -fall_clock core -clock_pins] {
   dict set falling_sinks [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
 }
-set member_step [expr {120 * [$block getDbUnitsPerMicron]}]
+set member_step [expr {160 * [$block getDbUnitsPerMicron]}]
+set feed_step [expr {120 * [$block getDbUnitsPerMicron]}]
 set member_nets {}
 foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
   set gate_inst [sta::sta_to_db_inst $gate]
@@ -335,7 +394,39 @@ foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
   set hub_x [expr {([tcl::mathfunc::min {*}$hub_xs] + [tcl::mathfunc::max {*}$hub_xs]) / 2}]
   set hub_y [expr {([tcl::mathfunc::min {*}$hub_ys] + [tcl::mathfunc::max {*}$hub_ys]) / 2}]
 
-  set hub_net [repeat_net $gated_net $hub_x $hub_y]
+  set best_distance {}
+  foreach {repeater node_net} $trunk_nodes {
+    lassign [$repeater getLocation] x y
+    set distance [expr {abs($x - $hub_x) + abs($y - $hub_y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best_distance $distance
+      set gate_x $x
+      set gate_y $y
+      set gate_net $node_net
+    }
+  }
+  if {$gate_net ne $trunk_net} {
+    if {![dict exists $taps $gate_net]} {
+      set tap [odb::dbInst_create $block $hub_master clock_tap_[dict size $taps]]
+      $tap setLocation $gate_x $gate_y
+      $tap setPlacementStatus PLACED
+      set tap_net [odb::dbNet_create $block clock_tap_[dict size $taps]_net]
+      $tap_net setSigType CLOCK
+      [$tap findITerm A] connect $gate_net
+      [$tap findITerm Y] connect $tap_net
+      dict set taps $gate_net $tap_net
+    }
+    set gate_net [dict get $taps $gate_net]
+  }
+  $gate_inst setLocation $gate_x $gate_y
+  set clock_pin [$gate_inst findITerm CLK]
+  if {[$clock_pin getNet] ne $gate_net} {
+    $clock_pin disconnect
+    $clock_pin connect $gate_net
+  }
+
+  # A hub within 160 um of the gate is reached in one hop.
+  set hub_net [repeat_net $gated_net $hub_x $hub_y $member_step]
   if {$hub_net eq $gated_net} {
     set hub [odb::dbInst_create $block $hub_master clock_member_${member}_hub]
     $hub setLocation $hub_x $hub_y
@@ -354,21 +445,31 @@ foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
     $hub rename clock_member_${member}_hub
   }
 
+  # A group that lies nearer the gate than the hub, such as the member's
+  # flops beside the aligner, is fed from the gate output. A group more than
+  # 120 um from its source gets a feed buffer half way.
   set side 0
   foreach group $groups centre $centres {
     set name clock_member_${member}_$side
-    set feed_net $hub_net
     lassign $centre group_x group_y
-    if {abs($group_x - $hub_x) + abs($group_y - $hub_y) > $member_step} {
+    set to_hub [expr {abs($group_x - $hub_x) + abs($group_y - $hub_y)}]
+    set to_gate [expr {abs($group_x - $gate_x) + abs($group_y - $gate_y)}]
+    if {$to_gate < $to_hub} {
+      lassign [list $gated_net $gate_x $gate_y $to_gate] feed_net source_x source_y distance
+    } else {
+      lassign [list $hub_net $hub_x $hub_y $to_hub] feed_net source_x source_y distance
+    }
+    if {$distance > $feed_step} {
       set feed [odb::dbInst_create $block $branch_master ${name}_feed]
-      $feed setLocation [expr {($group_x + $hub_x) / 2}] [expr {($group_y + $hub_y) / 2}]
+      $feed setLocation [expr {($group_x + $source_x) / 2}] [expr {($group_y + $source_y) / 2}]
       $feed setPlacementStatus PLACED
+      set source_net $feed_net
       set feed_net [odb::dbNet_create $block ${name}_feed_net]
       $feed_net setSigType CLOCK
-      [$feed findITerm A] connect $hub_net
+      [$feed findITerm A] connect $source_net
       [$feed findITerm Y] connect $feed_net
     }
-    set group_root [odb::dbInst_create $block $branch_master ${name}_root]
+    set group_root [odb::dbInst_create $block $hub_master ${name}_root]
     $group_root setLocation {*}$centre
     $group_root setPlacementStatus PLACED
     set group_net [odb::dbNet_create $block ${name}_net]
@@ -379,6 +480,7 @@ foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
     }
     [$group_root findITerm A] connect $feed_net
     [$group_root findITerm Y] connect $group_net
+    build_group_tree $group_net $name
     lappend member_nets $group_net
     puts [format "Member %d group %d: %d sinks around (%.1f, %.1f) um" $member $side [llength $group] \
       [expr {$group_x / double([$block getDbUnitsPerMicron])}] [expr {$group_y / double([$block getDbUnitsPerMicron])}]]
@@ -394,14 +496,13 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 unset_dont_use $clock_buffers
 # The tree builder splits its net list at spaces, so the names, some with
 # escaped brackets, are joined rather than passed as a Tcl list.
-set tree_nets [concat $shared_nets [list [[[$block findInst u_clock_control.u_ring_mux.u_mux] findITerm Y] getNet]]]
-set tree_nets [concat $tree_nets $member_nets]
-# Clusters of up to 30 sinks within 50 um keep each member tree to four
+set cts_nets [concat $shared_nets [list [[[$block findInst u_clock_control.u_ring_mux.u_mux] findITerm Y] getNet]]]
+# Clusters of up to 30 sinks within 50 um keep each shared tree to four
 # levels. Larger clusters spread the leaves further than they saved. The
 # leaf buffer is a BUFx12f, because a BUFx8 took about 40 ps to its 30
 # flops.
 clock_tree_synthesis \
-  -clk_nets [join [lmap net $tree_nets {$net getName}]] \
+  -clk_nets [join [lmap net $cts_nets {$net getName}]] \
   -buf_list $clock_buffers \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_enable \
@@ -417,7 +518,7 @@ report_cts
 # The tree builder puts a root buffer at the start of every tree, beside
 # the gate or repeater that drives it. That buffer is taken out and its
 # driver moved to its place, which saves one stage in every branch.
-foreach net $tree_nets {
+foreach net $cts_nets {
   set loads [net_loads $net]
   if {[llength $loads] != 1} {
     continue
@@ -510,7 +611,7 @@ set balance_step 24.0
 set_propagated_clock [all_clocks]
 set ring_net [[[$block findInst u_clock_control.u_ring_mux.u_mux] findITerm Y] getNet]
 set core_trees {}
-foreach net $tree_nets {
+foreach net [concat $cts_nets $member_nets] {
   if {$net eq $ring_net} {
     continue
   }
@@ -576,8 +677,8 @@ global_connect
 check_supply_pins
 
 # TRUNK ROUTING RULE
-# The trunk, from the OR3 through its repeaters and branch buffers to the
-# member gates and the roots of the shared regions, takes double width and
+# The trunk, from the OR3 through its repeaters, taps and branch buffers to
+# the member gates and the roots of the shared regions, takes double width and
 # spacing on M6 and M7. With the rule on every net above the leaves, or with
 # those nets held to M6 and M7, global routing kept 51 and 364 overflows in
 # the RAM channels. The rule is set only now, because timing repair stops on a
@@ -592,7 +693,7 @@ foreach net [$block getNets] {
   }
   set name [[$driver getInst] getName]
   if {$name eq "u_clock_control.u_core_mux.u_root.u_or" || [string match clock_repeater_* $name]
-      || [string match clock_branch_* $name]} {
+      || [string match clock_branch_* $name] || [string match clock_tap_* $name]} {
     $net setSigType CLOCK
     $net setNonDefaultRule $trunk_rule
     incr trunk_nets
