@@ -133,6 +133,12 @@ proc repeat_net {net to_x to_y {step {}}} {
   return $current
 }
 
+proc load_centre_of {loads} {
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 proc load_centre {net} {
   set xs {}
   set ys {}
@@ -254,20 +260,29 @@ while {$node_net ne $trunk_net} {
 # A member's flops fill its RAM column, and some lie towards the crossbar
 # or the aligner, up to 130 um away. Its rising-edge sinks are split into
 # four groups by a k-means on their locations, and its falling-edge sinks
-# (the RAM write data beside the RAMs) into two groups of their own, whose
-# trees are shallower. The gate drives a hub buffer in the middle of the
-# group centres, and the hub drives a root buffer at the centre of each
-# group.
+# (the RAM write data beside the RAMs) form a group of their own. The gate
+# drives a hub buffer in the middle of the group centres, and the hub
+# drives a root buffer at the centre of each group.
 proc split_loads {loads count} {
   set points [lmap iterm $loads {[$iterm getInst] getLocation}]
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $points]
+  set width [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], 1)}]
+  set height [expr {max([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys], 1)}]
+
+  # Starting centres on a grid of strips, so that a large count starts
+  # spread over the area and not along one line.
+  set columns [expr {max(1, min($count, round(sqrt($count * double($width) / $height))))}]
+  set by_x [lsort -integer -index 0 $points]
   set centres {}
-  for {set index 0} {$index < $count} {incr index} {
-    lappend centres [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $count)}]]
+  for {set column 0} {$column < $columns} {incr column} {
+    set first [expr {$column * [llength $by_x] / $columns}]
+    set last [expr {($column + 1) * [llength $by_x] / $columns - 1}]
+    set strip [lsort -integer -index 1 [lrange $by_x $first $last]]
+    set share [expr {($column + 1) * $count / $columns - $column * $count / $columns}]
+    for {set index 0} {$index < $share} {incr index} {
+      lappend centres [lindex $strip [expr {int(($index + 0.5) * [llength $strip] / $share)}]]
+    }
   }
   for {set pass 0} {$pass < 16} {incr pass} {
     array unset group
@@ -317,11 +332,11 @@ proc split_loads {loads count} {
 
 # GROUP TREES
 # The tree builder gave a falling-edge group of 150 flops a root, a level of
-# buffers with three loads each, and the leaves, and in the larger groups a
-# BUFx12f drove eleven leaves over 80 um. Each member group is built here
-# instead: a BUFx12f leaf over each cluster of about 20 sinks, found by
-# k-means, and a level of BUFx16f between the root and the leaves where a
-# group has more than ten leaves.
+# buffers with three loads each, and the leaves, in the larger groups a
+# BUFx12f drove eleven leaves over 80 um, and one leaf of the east edge
+# reached a flop 104 um away. Each group is built here instead: a BUFx12f
+# leaf over each cluster of about 20 sinks, found by k-means, and levels of
+# BUFx16f over clusters of eight until the root drives at most 16.
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set middle_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
@@ -342,24 +357,27 @@ proc clock_buffer {master name location input_net loads} {
 
 proc build_group_tree {net name} {
   set loads [net_loads $net]
-  set leaf_count [expr {int(ceil([llength $loads] / 20.0))}]
-  lassign [split_loads $loads $leaf_count] clusters centres
-  set leaf_inputs {}
+  set count [expr {int(ceil([llength $loads] / 20.0))}]
+  lassign [split_loads $loads $count] clusters centres
+  set inputs {}
   set index 0
   foreach cluster $clusters centre $centres {
     set leaf [clock_buffer $::leaf_master ${name}_leaf_$index $centre $net $cluster]
-    lappend leaf_inputs [$leaf findITerm A]
+    lappend inputs [$leaf findITerm A]
     incr index
   }
-  if {[llength $leaf_inputs] <= 10} {
-    return
-  }
-  set middle_count [expr {int(ceil([llength $leaf_inputs] / 8.0))}]
-  lassign [split_loads $leaf_inputs $middle_count] clusters centres
-  set index 0
-  foreach cluster $clusters centre $centres {
-    clock_buffer $::middle_master ${name}_middle_$index $centre $net $cluster
-    incr index
+  set level 0
+  while {[llength $inputs] > 16} {
+    set count [expr {int(ceil([llength $inputs] / 8.0))}]
+    lassign [split_loads $inputs $count] clusters centres
+    set inputs {}
+    set index 0
+    foreach cluster $clusters centre $centres {
+      set middle [clock_buffer $::middle_master ${name}_level_${level}_$index $centre $net $cluster]
+      lappend inputs [$middle findITerm A]
+      incr index
+    }
+    incr level
   }
 }
 
@@ -384,13 +402,12 @@ foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
     }
   }
   lassign [split_loads $rising 4] groups centres
+  set hub_points $centres
   if {[llength $falling]} {
-    lassign [split_loads $falling 2] falling_groups falling_centres
-    lappend groups {*}$falling_groups
-    lappend centres {*}$falling_centres
+    lappend hub_points [load_centre_of $falling]
   }
-  set hub_xs [lmap centre $centres {lindex $centre 0}]
-  set hub_ys [lmap centre $centres {lindex $centre 1}]
+  set hub_xs [lmap centre $hub_points {lindex $centre 0}]
+  set hub_ys [lmap centre $hub_points {lindex $centre 1}]
   set hub_x [expr {([tcl::mathfunc::min {*}$hub_xs] + [tcl::mathfunc::max {*}$hub_xs]) / 2}]
   set hub_y [expr {([tcl::mathfunc::min {*}$hub_ys] + [tcl::mathfunc::max {*}$hub_ys]) / 2}]
 
@@ -405,6 +422,7 @@ foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
       set gate_net $node_net
     }
   }
+
   if {$gate_net ne $trunk_net} {
     if {![dict exists $taps $gate_net]} {
       set tap [odb::dbInst_create $block $hub_master clock_tap_[dict size $taps]]
@@ -443,6 +461,19 @@ foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
     set hub [[net_driver $hub_net] getInst]
     $hub swapMaster $hub_master
     $hub rename clock_member_${member}_hub
+  }
+
+  # The falling-edge sinks are clocked about 26 ps late by the OR3, whose
+  # output falls slower than it rises. They form one group whose root
+  # stands beside the hub on the hub's input and drives the leaves itself.
+  if {[llength $falling]} {
+    set name clock_member_${member}_falling
+    set falling_root [clock_buffer $hub_master ${name}_root [list $hub_x $hub_y] \
+      [[$hub findITerm A] getNet] $falling]
+    set falling_net [[$falling_root findITerm Y] getNet]
+    build_group_tree $falling_net $name
+    lappend member_nets $falling_net
+    puts [format "Member %d falling edge: %d sinks" $member [llength $falling]]
   }
 
   # A group that lies nearer the gate than the hub, such as the member's
@@ -488,6 +519,13 @@ foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
   }
 }
 
+# SHARED TREES
+foreach net $shared_nets {
+  set driver [[net_driver $net] getInst]
+  $driver swapMaster $hub_master
+  build_group_tree $net [string map {_net {}} [$net getName]]
+}
+
 # CLOCK TREE
 # The platform estimates clock wires at 51 ohm/um. The trunk runs on M6 and
 # M7 at about 12 ohm/um, and the leaves are short.
@@ -496,11 +534,9 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 unset_dont_use $clock_buffers
 # The tree builder splits its net list at spaces, so the names, some with
 # escaped brackets, are joined rather than passed as a Tcl list.
-set cts_nets [concat $shared_nets [list [[[$block findInst u_clock_control.u_ring_mux.u_mux] findITerm Y] getNet]]]
-# Clusters of up to 30 sinks within 50 um keep each shared tree to four
-# levels. Larger clusters spread the leaves further than they saved. The
-# leaf buffer is a BUFx12f, because a BUFx8 took about 40 ps to its 30
-# flops.
+set cts_nets [list [[[$block findInst u_clock_control.u_ring_mux.u_mux] findITerm Y] getNet]]
+# The tree builder now builds the ring tree alone, in clusters of up to 30
+# sinks within 50 um and with BUFx12f leaves.
 clock_tree_synthesis \
   -clk_nets [join [lmap net $cts_nets {$net getName}]] \
   -buf_list $clock_buffers \
@@ -611,7 +647,7 @@ set balance_step 24.0
 set_propagated_clock [all_clocks]
 set ring_net [[[$block findInst u_clock_control.u_ring_mux.u_mux] findITerm Y] getNet]
 set core_trees {}
-foreach net [concat $cts_nets $member_nets] {
+foreach net [concat $shared_nets $member_nets] {
   if {$net eq $ring_net} {
     continue
   }
