@@ -259,10 +259,10 @@ while {$node_net ne $trunk_net} {
 # MEMBER TREES
 # A member's flops fill its RAM column, and some lie towards the crossbar
 # or the aligner, up to 130 um away. Its rising-edge sinks are split into
-# four groups by a k-means on their locations, and its falling-edge sinks
-# (the RAM write data beside the RAMs) form a group of their own. The gate
-# drives a hub buffer in the middle of the group centres, and the hub
-# drives a root buffer at the centre of each group.
+# six groups of about 350 by a k-means on their locations, small enough
+# for a root to drive the leaves without a level between. The gate drives
+# a hub buffer in the middle of the group centres, and the hub drives a
+# root buffer at the centre of each group.
 proc split_loads {loads count} {
   set points [lmap iterm $loads {[$iterm getInst] getLocation}]
   set xs [lmap point $points {lindex $point 0}]
@@ -335,7 +335,7 @@ proc split_loads {loads count} {
 # buffers with three loads each, and the leaves, in the larger groups a
 # BUFx12f drove eleven leaves over 80 um, and one leaf of the east edge
 # reached a flop 104 um away. Each group is built here instead: a BUFx12f
-# leaf over each cluster of about 20 sinks, found by k-means, and levels of
+# leaf over each cluster of about 24 sinks, found by k-means, and levels of
 # BUFx16f over clusters of eight until the root drives at most 16.
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set middle_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
@@ -357,7 +357,7 @@ proc clock_buffer {master name location input_net loads} {
 
 proc build_group_tree {net name} {
   set loads [net_loads $net]
-  set count [expr {int(ceil([llength $loads] / 20.0))}]
+  set count [expr {int(ceil([llength $loads] / 24.0))}]
   lassign [split_loads $loads $count] clusters centres
   set inputs {}
   set index 0
@@ -401,7 +401,7 @@ foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
       lappend rising $iterm
     }
   }
-  lassign [split_loads $rising 4] groups centres
+  lassign [split_loads $rising 6] groups centres
   set hub_points $centres
   if {[llength $falling]} {
     lappend hub_points [load_centre_of $falling]
@@ -464,16 +464,25 @@ foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
   }
 
   # The falling-edge sinks are clocked about 26 ps late by the OR3, whose
-  # output falls slower than it rises. They form one group whose root
-  # stands beside the hub on the hub's input and drives the leaves itself.
+  # output falls slower than it rises. They fill a column beside the RAMs,
+  # 126 um tall, and form two groups of their own, fed by a second hub
+  # buffer beside the hub on the hub's input, so that their roots see a
+  # light driver. One root at the hub for the whole column drove 16 leaves
+  # over 130 um (slew 146 ps).
   if {[llength $falling]} {
     set name clock_member_${member}_falling
-    set falling_root [clock_buffer $hub_master ${name}_root [list $hub_x $hub_y] \
-      [[$hub findITerm A] getNet] $falling]
-    set falling_net [[$falling_root findITerm Y] getNet]
-    build_group_tree $falling_net $name
-    lappend member_nets $falling_net
-    puts [format "Member %d falling edge: %d sinks" $member [llength $falling]]
+    set falling_hub [clock_buffer $hub_master ${name}_hub [list $hub_x $hub_y] [[$hub findITerm A] getNet] {}]
+    set falling_hub_net [[$falling_hub findITerm Y] getNet]
+    lassign [split_loads $falling 2] falling_groups falling_centres
+    set side 0
+    foreach group $falling_groups centre $falling_centres {
+      set root [clock_buffer $hub_master ${name}_${side}_root $centre $falling_hub_net $group]
+      set falling_net [[$root findITerm Y] getNet]
+      build_group_tree $falling_net ${name}_$side
+      lappend member_nets $falling_net
+      puts [format "Member %d falling edge group %d: %d sinks" $member $side [llength $group]]
+      incr side
+    }
   }
 
   # A group that lies nearer the gate than the hub, such as the member's
@@ -689,7 +698,10 @@ foreach net $core_nets {
     }
   }
 }
-incr added [balance_groups $leaves $target 5.0]
+# The leaves are legalized after their delay buffers go in, which moved
+# balanced sinks up to 8 ps past the latest unbalanced one, so they stop
+# 12 ps short of it.
+incr added [balance_groups $leaves $target 12.0]
 puts [format "Delay buffers: %d to %.1f ps, %d leaf buffers" $added $target [expr {[llength $leaves] / 2}]]
 detailed_placement
 estimate_parasitics -placement
