@@ -336,7 +336,9 @@ proc split_loads {loads count} {
 # BUFx12f drove eleven leaves over 80 um, and one leaf of the east edge
 # reached a flop 104 um away. Each group is built here instead: a BUFx12f
 # leaf over each cluster of about 24 sinks, found by k-means, and levels of
-# BUFx16f over clusters of eight until the root drives at most 16.
+# BUFx16f over clusters of eight until the root drives at most 24. A
+# BUFx24 root drives 24 leaves faster than a root, a BUFx16f level and the
+# leaves (about 67 ps in a group of 849).
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set middle_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
@@ -367,7 +369,7 @@ proc build_group_tree {net name} {
     incr index
   }
   set level 0
-  while {[llength $inputs] > 16} {
+  while {[llength $inputs] > 24} {
     set count [expr {int(ceil([llength $inputs] / 8.0))}]
     lassign [split_loads $inputs $count] clusters centres
     set inputs {}
@@ -402,6 +404,23 @@ foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
     }
   }
   lassign [split_loads $rising 6] groups centres
+
+  # A group of more than 576 sinks would need a level between its root and
+  # the leaves (member 0 had one of 849), so it is split in two.
+  set split_groups {}
+  set split_centres {}
+  foreach group $groups centre $centres {
+    if {[llength $group] > 576} {
+      lassign [split_loads $group 2] halves half_centres
+      lappend split_groups {*}$halves
+      lappend split_centres {*}$half_centres
+    } else {
+      lappend split_groups $group
+      lappend split_centres $centre
+    }
+  }
+  set groups $split_groups
+  set centres $split_centres
   set hub_points $centres
   if {[llength $falling]} {
     lappend hub_points [load_centre_of $falling]
