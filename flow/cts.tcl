@@ -220,6 +220,7 @@ foreach iterm [net_loads $trunk_net] {
 }
 set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set shared_nets {}
+set shared_names [dict create]
 dict for {region loads} $region_loads {
   set feed [odb::dbInst_create $block $branch_master clock_branch_$region]
   $feed setLocation $centre_x $centre_y
@@ -234,6 +235,7 @@ dict for {region loads} $region_loads {
   [$feed findITerm Y] connect $region_net
   set tree_net [repeat_net $region_net {*}[load_centre $region_net]]
   lappend shared_nets $tree_net
+  dict set shared_names $tree_net clock_shared_$region
   puts "Shared region $region: [llength $loads] sinks on [$tree_net getName]"
 }
 
@@ -548,10 +550,13 @@ foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
 }
 
 # SHARED TREES
+# The tree buffers take the region's name, because the trunk rule below
+# goes by driver name and a chain's repeater names would carry it into the
+# leaves.
 foreach net $shared_nets {
   set driver [[net_driver $net] getInst]
   $driver swapMaster $hub_master
-  build_group_tree $net [string map {_net {}} [$net getName]]
+  build_group_tree $net [dict get $shared_names $net]
 }
 
 # CLOCK TREE
