@@ -236,3 +236,253 @@ Risks for routing
   among them the repeater chains to the region roots across the west band
   and the centre band.
 - Global and detailed routing were not run.
+
+Second round: member gates on the trunk
+=======================================
+
+Commit 3471305 puts a BUFx12f at each PLL pin (sign-off's port_buffers),
+which adds a stage in front of the mux. This round took the tree of
+a3a59c1 with that buffer from 450.7 to 369.2 ps of insertion at SS. Every
+figure in it is a placement estimate at the tree stage: clock wires at the
+M6 and M7 resistance, late arrivals without derates, from the PLL pin.
+Nothing was routed. Setup and hold are the stage's own after its repair
+(``logs/cts.log``: setup at SS, hold at FF, both in func_a with both
+scenes loaded). The rows marked "func_a SS" were measured with the same
+estimate and the same sink list as ``make check-clock-cts``, but in func_a
+at SS only. Where both were taken they agreed to 0.1 ps.
+
+Where the insertion went
+------------------------
+
+The baseline (stage run of 3471305) read 450.7 ps and 84.0 ps of skew at
+SS. The rising-edge sinks ended between 366.8 and 409.1 ps, but the 2,400
+falling-edge registers (the RAM write data of every member) ended between
+408.5 and 450.7 ps. The OR3x4 of the mux root passes a falling edge 26 ps
+later than a rising one (57.4 against 31.8 ps on 103 um of wire), and the
+balancing read every sink by its rising edge, so it had put delay buffers
+in front of leaves that held the latest falling-edge sinks.
+
+The latest rising-edge path ran through ten stages, three of which cover
+no distance (the trunk end with 13 loads, the group root and the delay
+buffer)::
+
+    stage (rising edge, SS)                  cell        out ps   wire ps   run um
+    port driver of the SDC                   BUFx2          10.8
+    port buffer                              BUFx12f        28.6       0.5
+    mux side gate                            ICGx2          42.0       0.1
+    mux root                                 OR3x4          73.8      12.9      102
+    trunk repeater                           BUFx12f       111.4      11.7      102
+    trunk end, 13 loads                      BUFx12f       154.3       3.0
+    member branch buffer                     BUFx12f       180.5      14.0      114
+    member gate, two wires                   ICGx4         246.7      15.0      180
+    group root, two tree levels, delay,      BUFx12f       407.1       2.0
+    leaf of 30 flops
+
+The member gate drove two wires of 180 um in all with a slew of 102 ps
+(67 ps with its wire). The member groups spanned up to 150 um, so the tree
+builder's leaves hung 74 to 141 um from their parents (member 6 had a leaf
+at the west edge for its write registers).
+
+Trials
+------
+
+- T1. The balancing reads each sink by its own edge. The member gates
+  become ICGx8DC beside the trunk end, which becomes a BUFx24, and drop
+  their branch buffers. Each gate drives a chain to a BUFx24 hub in the
+  middle of its member, and the hub feeds the roots of four rising-edge
+  and two falling-edge groups found by k-means.
+- T2. The south members' gates move to the first trunk repeater, groups
+  nearer the gate than the hub are fed by the gate, and a hub within
+  160 um is reached in one hop. The four gate inputs on the repeater slowed
+  the trunk by 9 ps, so the north members got later.
+- T3. T2 with a tap buffer at the first repeater for the south gates. The
+  member group trees are built in the flow (BUFx12f leaves over k-means
+  clusters of 20 sinks, a BUFx16f level above ten leaves), because the tree
+  builder put a level of buffers with three loads each into the
+  falling-edge groups.
+- T4. The falling-edge sinks form one group per member, whose root stands
+  beside the hub. The shared regions are built in the flow too (one leaf of
+  the east edge reached a flop 104 um away), so that the tree builder keeps
+  only the ring tree. The falling-edge root drove 16 leaves over 130 um
+  with a slew of 146 ps, and the legalized delay buffers left balanced
+  sinks up to 8 ps past the latest unbalanced one.
+- T5. The falling-edge sinks split in two, fed by a second hub buffer
+  beside the hub. Six rising-edge groups, leaves of 24 sinks, and the leaf
+  balancing stops 12 ps short of the latest sink instead of 5 ps.
+- T6. The hub moved half way towards the falling-edge sinks and a root
+  drove up to 24 leaves. Members 0 and 1 got later (member 1's group 4 at
+  383.2 ps), and the trial was taken back.
+- T7. T5 with a root driving up to 24 leaves and member groups over 576
+  sinks split in two. Member 0's group of 849 sinks, which needed a
+  BUFx16f level, went from 363.9 to 349.3 ps.
+- T8. T7 with a repeater half way to a hub beyond 150 um, because the
+  clock net repair had split member 3's gate net 32 um from the gate. The
+  repeater went up the channel first and across after, and the member 3
+  falling-edge sinks ended 1.1 ps later. It was taken back.
+- T9. T7 with the shared tree buffers named after their region. From T4
+  on they took the name of the chain's last repeater, and the trunk rule,
+  which goes by driver name, reached 291 nets, the shared leaves included.
+  It now covers 17 nets. The tree is otherwise that of T7.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - commit
+     - insertion (ps)
+     - skew (ps)
+     - setup / hold after repair (ps)
+     - delay buffers
+   * - baseline
+     - 3471305
+     - 366.8 - 450.7
+     - 84.0
+     - +0.67 / +9.88
+     - 996
+   * - T1
+     - 9da8743
+     - 352.3 - 393.3
+     - 41.0
+     - +1.53 / +10.08
+     - 741
+   * - T2, func_a SS
+     - none
+     - 344.0 - 394.5
+     - 50.5
+     - +0.38 / +9.99
+     - 1,049
+   * - T3
+     - 048db70
+     - 329.2 - 374.9
+     - 45.7
+     - +0.12 / +9.84
+     - 1,011
+   * - T4, func_a SS
+     - fc56f28
+     - 325.2 - 371.5
+     - 46.2
+     - +0.81 / +10.07
+     - 1,325
+   * - T5, func_a SS
+     - c7d5702
+     - 329.0 - 369.2
+     - 40.3
+     - +1.11 / +9.93
+     - 652
+   * - T6, func_a SS
+     - none
+     - 339.4 - 383.2
+     - 43.7
+     - +0.67 / +9.90
+     - 754
+   * - T7
+     - 0caa9c8
+     - 325.2 - 369.2
+     - 44.0
+     - +0.43 / +9.93
+     - 751
+   * - T8, func_a SS
+     - none
+     - 325.2 - 370.3
+     - 45.0
+     - +0.43 / +9.89
+     - 735
+   * - T9
+     - 4f2464f
+     - 325.2 - 369.2
+     - 44.0
+     - +0.43 / +9.93
+     - 751
+
+All figures are at SS in func_a. From ``make check-clock-cts``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - SS insertion / skew (ps)
+     - TT insertion / skew (ps)
+     - FF insertion / skew (ps)
+     - func_b SS insertion / skew (ps)
+   * - baseline
+     - 450.7 / 84.0
+     - 351.9 / 69.1
+     - 302.0 / 67.6
+     - 451.4 / 84.8
+   * - T1
+     - 393.3 / 41.0
+     - 311.1 / 37.0
+     - 269.3 / 37.1
+     - 393.1 / 40.9
+   * - T3
+     - 374.9 / 45.7
+     - 296.6 / 37.1
+     - 255.7 / 40.2
+     - 375.3 / 46.2
+   * - T7
+     - 369.2 / 44.0
+     - 290.2 / 39.7
+     - 250.1 / 43.7
+     - 369.9 / 44.8
+   * - T9
+     - 369.2 / 44.0
+     - 290.2 / 39.7
+     - 250.1 / 43.7
+     - 369.9 / 44.8
+
+Before repair, setup fell from -124.1 ps (baseline) to between -180 and
+-227 ps in every trial. The worst endpoint is a member gate's enable
+(``g_member[3].u_gate.u_icg/ENA`` in T4), whose clock now arrives at the
+trunk end, about 170 ps before the enable register's own clock. Repair
+closed it each time with 1 to 10 buffers and 23 to 42 resized cells.
+
+What is still missing
+---------------------
+
+Insertion is about 19 ps over its limit at SS, and about 50 ps over the
+320 ps that the tree stage needs, since routing added about 30 ps on R06.
+TT and FF pass. The latest sinks are the falling-edge RAM write registers
+of the north members, which leave the OR3 26 ps behind the rising edge and
+lie at the top of their RAM columns, 350 um of wire from the mux. The
+latest path of T7 (member 3, falling edge)::
+
+    stage (falling edge, SS)                 cell        out ps   wire ps   run um
+    mux root                                 OR3x4         100.1      13.3      103
+    trunk repeater                           BUFx12f       144.1      12.3      104
+    trunk end, 9 loads                       BUFx24        194.1       3.4
+    member gate                              ICGx8DC       217.3       2.7       32
+    clock net repair buffer                  BUFx12f       239.7      18.8      122
+    falling-edge hub                         BUFx24        295.7      10.2       88
+    falling-edge group root, 8 leaves        BUFx24        340.1       2.9
+    leaf of 36 flops                         BUFx12f       367.5       1.7
+
+- Four of its eight stages are fan-out stages that cover no distance (the
+  trunk end, the hub, the root and the leaf), at 25 to 40 ps each. At about
+  0.35 ps/um for a repeated M6 and M7 wire, the 350 um alone take about
+  125 ps. No trial of this shape came under 369 ps.
+- The OR3 cannot be made symmetric within the kit. An OR3x2 or OR3x1
+  driving a buffer beside it is slower on both edges than the OR3x4 on
+  its wire (by the Liberty tables, 4 to 17 ps).
+- The PLL pins stand at the south edge at x = 97 to 100 um, and the
+  member columns reach the north edge. Pins in the middle of a long edge
+  or of the core, or member fences that keep each member's flops in its
+  column (the first round's note), change the floorplan and placement and
+  were not tried here.
+- The balance cell of ``doc/clock_mux_phase.rst`` is still not in these
+  figures.
+
+Risks for routing
+-----------------
+
+- The member gates moved to the trunk end, so the gating setup check of
+  each member enable now relies on the stage's repair. It was not checked
+  after routing.
+- 17 nets carry the double-width trunk rule on M6 and M7 (24 in the first
+  round): the trunk and the nets of its tap, branch buffers and repeaters.
+- The trees are built by the flow from k-means clusters, and the tree
+  builder only builds the ring tree. Clock net repair still runs on every
+  clock net and added one buffer on member 3's gate net.
+- Global and detailed routing were not run.
