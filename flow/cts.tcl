@@ -16,7 +16,7 @@ set clock_cells {
   u_clock_control.u_core_mux.u_side_*.u_gate.u_icg ICGx2_ASAP7_75t_SL
   u_clock_control.u_core_mux.u_scan_gate.u_icg     ICGx2_ASAP7_75t_SL
   u_clock_control.u_core_mux.u_root.u_or           OR3x4_ASAP7_75t_SL
-  u_clock_control.g_member*.u_gate.u_icg           ICGx4_ASAP7_75t_SL
+  u_clock_control.g_member*.u_gate.u_icg           ICGx8DC_ASAP7_75t_SL
   u_clock_control.u_ring_mux.u_mux                 AO22x2_ASAP7_75t_SL
 }
 foreach {pattern master_name} $clock_cells {
@@ -93,12 +93,15 @@ proc net_loads {net} {
 
 # The net that reaches the loads, which is the net itself when they are
 # within one step of its source.
-proc repeat_net {net to_x to_y} {
+proc repeat_net {net to_x to_y {step {}}} {
+  if {$step eq {}} {
+    set step $::repeater_step
+  }
   lassign [net_source $net] from_x from_y
   set rise [expr {$to_y - $from_y}]
   set run [expr {$to_x - $from_x}]
   set length [expr {abs($rise) + abs($run)}]
-  set hops [expr {int(ceil(double($length) / $::repeater_step))}]
+  set hops [expr {int(ceil(double($length) / $step))}]
   if {$hops < 2} {
     return $net
   }
@@ -128,6 +131,12 @@ proc repeat_net {net to_x to_y} {
     $iterm connect $current
   }
   return $current
+}
+
+proc load_centre_of {loads} {
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
 proc load_centre {net} {
@@ -211,6 +220,7 @@ foreach iterm [net_loads $trunk_net] {
 }
 set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set shared_nets {}
+set shared_names [dict create]
 dict for {region loads} $region_loads {
   set feed [odb::dbInst_create $block $branch_master clock_branch_$region]
   $feed setLocation $centre_x $centre_y
@@ -225,78 +235,302 @@ dict for {region loads} $region_loads {
   [$feed findITerm Y] connect $region_net
   set tree_net [repeat_net $region_net {*}[load_centre $region_net]]
   lappend shared_nets $tree_net
+  dict set shared_names $tree_net clock_shared_$region
   puts "Shared region $region: [llength $loads] sinks on [$tree_net getName]"
 }
 
-# MEMBER GATE BRANCHES
-# Each member gate sits 60 to 110 um from the end of the trunk, between the
-# two groups of its flops. It gets a buffer of its own at the trunk end, as
-# the shared regions have, so that the branch wires load those buffers and
-# not the last repeater.
-set branches 0
-foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
-  set iterm [[sta::sta_to_db_inst $gate] findITerm CLK]
-  set name clock_branch_[incr branches]
-  set branch [odb::dbInst_create $block $branch_master $name]
-  $branch setLocation $centre_x $centre_y
-  $branch setPlacementStatus PLACED
-  set branch_net [odb::dbNet_create $block ${name}_net]
-  $branch_net setSigType CLOCK
-  $iterm disconnect
-  $iterm connect $branch_net
-  [$branch findITerm A] connect $trunk_net
-  [$branch findITerm Y] connect $branch_net
+# MEMBER GATES
+# Each member gate is an ICGx8DC beside the trunk repeater nearest to its
+# member. The gates of the south members hang on the first repeater, 75 um
+# short of the trunk end, so that their clock does not run up to the middle
+# of the die and back. They are fed by a tap buffer there, because the four
+# gate inputs (24 fF) on the repeater itself slowed the trunk by 9 ps. The gates were ICGx4
+# between the groups of their members, fed by branch buffers, and drove up
+# to 180 um of wire to the group roots (about 67 ps at SS).
+set hub_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+[[net_driver $trunk_net] getInst] swapMaster $hub_master
+set trunk_nodes {}
+set taps [dict create]
+set node_net $root_net
+while {$node_net ne $trunk_net} {
+  set repeater [[lindex [net_loads $node_net] 0] getInst]
+  set node_net [[$repeater findITerm Y] getNet]
+  lappend trunk_nodes $repeater $node_net
 }
 
 # MEMBER TREES
-# Most of a member's flops lie beside its RAMs and towards its transmit
-# slice, and the rest towards the crossbar or the aligner. One tree over
-# both spans up to 200 um and ends in long leaf runs. Each member's sinks
-# are split in two by a two-means on their locations, and each group gets
-# a root buffer at its centre. The gate sits between the two.
-proc split_loads {loads} {
+# A member's flops fill its RAM column, and some lie towards the crossbar
+# or the aligner, up to 130 um away. Its rising-edge sinks are split into
+# six groups of about 350 by a k-means on their locations, small enough
+# for a root to drive the leaves without a level between. The gate drives
+# a hub buffer in the middle of the group centres, and the hub drives a
+# root buffer at the centre of each group.
+proc split_loads {loads count} {
   set points [lmap iterm $loads {[$iterm getInst] getLocation}]
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
-  lassign [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] x_low x_high
-  lassign [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] y_low y_high
-  if {$x_high - $x_low > $y_high - $y_low} {
-    set centres [list [list $x_low [expr {($y_low + $y_high) / 2}]] [list $x_high [expr {($y_low + $y_high) / 2}]]]
-  } else {
-    set centres [list [list [expr {($x_low + $x_high) / 2}] $y_low] [list [expr {($x_low + $x_high) / 2}] $y_high]]
+  set width [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], 1)}]
+  set height [expr {max([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys], 1)}]
+
+  # Starting centres on a grid of strips, so that a large count starts
+  # spread over the area and not along one line.
+  set columns [expr {max(1, min($count, round(sqrt($count * double($width) / $height))))}]
+  set by_x [lsort -integer -index 0 $points]
+  set centres {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set first [expr {$column * [llength $by_x] / $columns}]
+    set last [expr {($column + 1) * [llength $by_x] / $columns - 1}]
+    set strip [lsort -integer -index 1 [lrange $by_x $first $last]]
+    set share [expr {($column + 1) * $count / $columns - $column * $count / $columns}]
+    for {set index 0} {$index < $share} {incr index} {
+      lappend centres [lindex $strip [expr {int(($index + 0.5) * [llength $strip] / $share)}]]
+    }
   }
-  for {set pass 0} {$pass < 12} {incr pass} {
-    lassign $centres first second
-    set group(0) {}
-    set group(1) {}
-    array set sum {x0 0 y0 0 x1 0 y1 0}
+  for {set pass 0} {$pass < 16} {incr pass} {
+    array unset group
+    array unset sum
+    for {set index 0} {$index < $count} {incr index} {
+      set group($index) {}
+      set sum(x$index) 0
+      set sum(y$index) 0
+    }
     foreach iterm $loads point $points {
       lassign $point x y
-      set to_first [expr {abs($x - [lindex $first 0]) + abs($y - [lindex $first 1])}]
-      set to_second [expr {abs($x - [lindex $second 0]) + abs($y - [lindex $second 1])}]
-      set side [expr {$to_first <= $to_second ? 0 : 1}]
-      lappend group($side) $iterm
-      incr sum(x$side) $x
-      incr sum(y$side) $y
+      set best 0
+      set best_distance {}
+      for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $centres $index] centre_x centre_y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lappend group($best) $iterm
+      incr sum(x$best) $x
+      incr sum(y$best) $y
     }
-    set centres {}
-    foreach side {0 1} {
-      set count [expr {max([llength $group($side)], 1)}]
-      lappend centres [list [expr {$sum(x$side) / $count}] [expr {$sum(y$side) / $count}]]
+    set moved {}
+    for {set index 0} {$index < $count} {incr index} {
+      set members [llength $group($index)]
+      if {$members == 0} {
+        lappend moved [lindex $centres $index]
+      } else {
+        lappend moved [list [expr {$sum(x$index) / $members}] [expr {$sum(y$index) / $members}]]
+      }
+    }
+    set centres $moved
+  }
+  set groups {}
+  set kept {}
+  for {set index 0} {$index < $count} {incr index} {
+    if {[llength $group($index)]} {
+      lappend groups $group($index)
+      lappend kept [lindex $centres $index]
     }
   }
-  return [list [list $group(0) $group(1)] $centres]
+  return [list $groups $kept]
 }
 
+# GROUP TREES
+# The tree builder gave a falling-edge group of 150 flops a root, a level of
+# buffers with three loads each, and the leaves, in the larger groups a
+# BUFx12f drove eleven leaves over 80 um, and one leaf of the east edge
+# reached a flop 104 um away. Each group is built here instead: a BUFx12f
+# leaf over each cluster of about 24 sinks, found by k-means, and levels of
+# BUFx16f over clusters of eight until the root drives at most 24. A
+# BUFx24 root drives 24 leaves faster than a root, a BUFx16f level and the
+# leaves (about 67 ps in a group of 849).
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set middle_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+
+proc clock_buffer {master name location input_net loads} {
+  set buffer [odb::dbInst_create $::block $master $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $::block ${name}_net]
+  $output_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  return $buffer
+}
+
+proc build_group_tree {net name} {
+  set loads [net_loads $net]
+  set count [expr {int(ceil([llength $loads] / 24.0))}]
+  lassign [split_loads $loads $count] clusters centres
+  set inputs {}
+  set index 0
+  foreach cluster $clusters centre $centres {
+    set leaf [clock_buffer $::leaf_master ${name}_leaf_$index $centre $net $cluster]
+    lappend inputs [$leaf findITerm A]
+    incr index
+  }
+  set level 0
+  while {[llength $inputs] > 24} {
+    set count [expr {int(ceil([llength $inputs] / 8.0))}]
+    lassign [split_loads $inputs $count] clusters centres
+    set inputs {}
+    set index 0
+    foreach cluster $clusters centre $centres {
+      set middle [clock_buffer $::middle_master ${name}_level_${level}_$index $centre $net $cluster]
+      lappend inputs [$middle findITerm A]
+      incr index
+    }
+    incr level
+  }
+}
+
+set falling_sinks [dict create]
+foreach pin [all_registers -fall_clock core -clock_pins] {
+  dict set falling_sinks [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+}
+set member_step [expr {160 * [$block getDbUnitsPerMicron]}]
+set feed_step [expr {120 * [$block getDbUnitsPerMicron]}]
 set member_nets {}
 foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
   set gate_inst [sta::sta_to_db_inst $gate]
   set gated_net [[$gate_inst findITerm GCLK] getNet]
   regexp {g_member\\?\[([0-9]+)\\?\]} [$gate_inst getName] -> member
-  lassign [split_loads [net_loads $gated_net]] groups centres
-  foreach group $groups centre $centres side {0 1} {
+  set rising {}
+  set falling {}
+  foreach iterm [net_loads $gated_net] {
+    if {[dict exists $falling_sinks [[$iterm getInst] getName]]} {
+      lappend falling $iterm
+    } else {
+      lappend rising $iterm
+    }
+  }
+  lassign [split_loads $rising 6] groups centres
+
+  # A group of more than 576 sinks would need a level between its root and
+  # the leaves (member 0 had one of 849), so it is split in two.
+  set split_groups {}
+  set split_centres {}
+  foreach group $groups centre $centres {
+    if {[llength $group] > 576} {
+      lassign [split_loads $group 2] halves half_centres
+      lappend split_groups {*}$halves
+      lappend split_centres {*}$half_centres
+    } else {
+      lappend split_groups $group
+      lappend split_centres $centre
+    }
+  }
+  set groups $split_groups
+  set centres $split_centres
+  set hub_points $centres
+  if {[llength $falling]} {
+    lappend hub_points [load_centre_of $falling]
+  }
+  set hub_xs [lmap centre $hub_points {lindex $centre 0}]
+  set hub_ys [lmap centre $hub_points {lindex $centre 1}]
+  set hub_x [expr {([tcl::mathfunc::min {*}$hub_xs] + [tcl::mathfunc::max {*}$hub_xs]) / 2}]
+  set hub_y [expr {([tcl::mathfunc::min {*}$hub_ys] + [tcl::mathfunc::max {*}$hub_ys]) / 2}]
+
+  set best_distance {}
+  foreach {repeater node_net} $trunk_nodes {
+    lassign [$repeater getLocation] x y
+    set distance [expr {abs($x - $hub_x) + abs($y - $hub_y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best_distance $distance
+      set gate_x $x
+      set gate_y $y
+      set gate_net $node_net
+    }
+  }
+
+  if {$gate_net ne $trunk_net} {
+    if {![dict exists $taps $gate_net]} {
+      set tap [odb::dbInst_create $block $hub_master clock_tap_[dict size $taps]]
+      $tap setLocation $gate_x $gate_y
+      $tap setPlacementStatus PLACED
+      set tap_net [odb::dbNet_create $block clock_tap_[dict size $taps]_net]
+      $tap_net setSigType CLOCK
+      [$tap findITerm A] connect $gate_net
+      [$tap findITerm Y] connect $tap_net
+      dict set taps $gate_net $tap_net
+    }
+    set gate_net [dict get $taps $gate_net]
+  }
+  $gate_inst setLocation $gate_x $gate_y
+  set clock_pin [$gate_inst findITerm CLK]
+  if {[$clock_pin getNet] ne $gate_net} {
+    $clock_pin disconnect
+    $clock_pin connect $gate_net
+  }
+
+  # A hub within 160 um of the gate is reached in one hop.
+  set hub_net [repeat_net $gated_net $hub_x $hub_y $member_step]
+  if {$hub_net eq $gated_net} {
+    set hub [odb::dbInst_create $block $hub_master clock_member_${member}_hub]
+    $hub setLocation $hub_x $hub_y
+    $hub setPlacementStatus PLACED
+    set hub_net [odb::dbNet_create $block clock_member_${member}_hub_net]
+    $hub_net setSigType CLOCK
+    foreach iterm [net_loads $gated_net] {
+      $iterm disconnect
+      $iterm connect $hub_net
+    }
+    [$hub findITerm A] connect $gated_net
+    [$hub findITerm Y] connect $hub_net
+  } else {
+    set hub [[net_driver $hub_net] getInst]
+    $hub swapMaster $hub_master
+    $hub rename clock_member_${member}_hub
+  }
+
+  # The falling-edge sinks are clocked about 26 ps late by the OR3, whose
+  # output falls slower than it rises. They fill a column beside the RAMs,
+  # 126 um tall, and form two groups of their own, fed by a second hub
+  # buffer beside the hub on the hub's input, so that their roots see a
+  # light driver. One root at the hub for the whole column drove 16 leaves
+  # over 130 um (slew 146 ps).
+  if {[llength $falling]} {
+    set name clock_member_${member}_falling
+    set falling_hub [clock_buffer $hub_master ${name}_hub [list $hub_x $hub_y] [[$hub findITerm A] getNet] {}]
+    set falling_hub_net [[$falling_hub findITerm Y] getNet]
+    lassign [split_loads $falling 2] falling_groups falling_centres
+    set side 0
+    foreach group $falling_groups centre $falling_centres {
+      set root [clock_buffer $hub_master ${name}_${side}_root $centre $falling_hub_net $group]
+      set falling_net [[$root findITerm Y] getNet]
+      build_group_tree $falling_net ${name}_$side
+      lappend member_nets $falling_net
+      puts [format "Member %d falling edge group %d: %d sinks" $member $side [llength $group]]
+      incr side
+    }
+  }
+
+  # A group that lies nearer the gate than the hub, such as the member's
+  # flops beside the aligner, is fed from the gate output. A group more than
+  # 120 um from its source gets a feed buffer half way.
+  set side 0
+  foreach group $groups centre $centres {
     set name clock_member_${member}_$side
-    set group_root [odb::dbInst_create $block $branch_master ${name}_root]
+    lassign $centre group_x group_y
+    set to_hub [expr {abs($group_x - $hub_x) + abs($group_y - $hub_y)}]
+    set to_gate [expr {abs($group_x - $gate_x) + abs($group_y - $gate_y)}]
+    if {$to_gate < $to_hub} {
+      lassign [list $gated_net $gate_x $gate_y $to_gate] feed_net source_x source_y distance
+    } else {
+      lassign [list $hub_net $hub_x $hub_y $to_hub] feed_net source_x source_y distance
+    }
+    if {$distance > $feed_step} {
+      set feed [odb::dbInst_create $block $branch_master ${name}_feed]
+      $feed setLocation [expr {($group_x + $source_x) / 2}] [expr {($group_y + $source_y) / 2}]
+      $feed setPlacementStatus PLACED
+      set source_net $feed_net
+      set feed_net [odb::dbNet_create $block ${name}_feed_net]
+      $feed_net setSigType CLOCK
+      [$feed findITerm A] connect $source_net
+      [$feed findITerm Y] connect $feed_net
+    }
+    set group_root [odb::dbInst_create $block $hub_master ${name}_root]
     $group_root setLocation {*}$centre
     $group_root setPlacementStatus PLACED
     set group_net [odb::dbNet_create $block ${name}_net]
@@ -305,14 +539,24 @@ foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
       $iterm disconnect
       $iterm connect $group_net
     }
-    [$group_root findITerm A] connect $gated_net
+    [$group_root findITerm A] connect $feed_net
     [$group_root findITerm Y] connect $group_net
+    build_group_tree $group_net $name
     lappend member_nets $group_net
     puts [format "Member %d group %d: %d sinks around (%.1f, %.1f) um" $member $side [llength $group] \
-      [expr {[lindex $centre 0] / double([$block getDbUnitsPerMicron])}] [expr {[lindex $centre 1] / double([$block getDbUnitsPerMicron])}]]
+      [expr {$group_x / double([$block getDbUnitsPerMicron])}] [expr {$group_y / double([$block getDbUnitsPerMicron])}]]
+    incr side
   }
-  $gate_inst setLocation [expr {([lindex $centres 0 0] + [lindex $centres 1 0]) / 2}] \
-    [expr {([lindex $centres 0 1] + [lindex $centres 1 1]) / 2}]
+}
+
+# SHARED TREES
+# The tree buffers take the region's name, because the trunk rule below
+# goes by driver name and a chain's repeater names would carry it into the
+# leaves.
+foreach net $shared_nets {
+  set driver [[net_driver $net] getInst]
+  $driver swapMaster $hub_master
+  build_group_tree $net [dict get $shared_names $net]
 }
 
 # CLOCK TREE
@@ -323,14 +567,11 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 unset_dont_use $clock_buffers
 # The tree builder splits its net list at spaces, so the names, some with
 # escaped brackets, are joined rather than passed as a Tcl list.
-set tree_nets [concat $shared_nets [list [[[$block findInst u_clock_control.u_ring_mux.u_mux] findITerm Y] getNet]]]
-set tree_nets [concat $tree_nets $member_nets]
-# Clusters of up to 30 sinks within 50 um keep each member tree to four
-# levels. Larger clusters spread the leaves further than they saved. The
-# leaf buffer is a BUFx12f, because a BUFx8 took about 40 ps to its 30
-# flops.
+set cts_nets [list [[[$block findInst u_clock_control.u_ring_mux.u_mux] findITerm Y] getNet]]
+# The tree builder now builds the ring tree alone, in clusters of up to 30
+# sinks within 50 um and with BUFx12f leaves.
 clock_tree_synthesis \
-  -clk_nets [join [lmap net $tree_nets {$net getName}]] \
+  -clk_nets [join [lmap net $cts_nets {$net getName}]] \
   -buf_list $clock_buffers \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_enable \
@@ -346,7 +587,7 @@ report_cts
 # The tree builder puts a root buffer at the start of every tree, beside
 # the gate or repeater that drives it. That buffer is taken out and its
 # driver moved to its place, which saves one stage in every branch.
-foreach net $tree_nets {
+foreach net $cts_nets {
   set loads [net_loads $net]
   if {[llength $loads] != 1} {
     continue
@@ -439,7 +680,7 @@ set balance_step 24.0
 set_propagated_clock [all_clocks]
 set ring_net [[[$block findInst u_clock_control.u_ring_mux.u_mux] findITerm Y] getNet]
 set core_trees {}
-foreach net $tree_nets {
+foreach net [concat $shared_nets $member_nets] {
   if {$net eq $ring_net} {
     continue
   }
@@ -481,7 +722,10 @@ foreach net $core_nets {
     }
   }
 }
-incr added [balance_groups $leaves $target 5.0]
+# The leaves are legalized after their delay buffers go in, which moved
+# balanced sinks up to 8 ps past the latest unbalanced one, so they stop
+# 12 ps short of it.
+incr added [balance_groups $leaves $target 12.0]
 puts [format "Delay buffers: %d to %.1f ps, %d leaf buffers" $added $target [expr {[llength $leaves] / 2}]]
 detailed_placement
 estimate_parasitics -placement
@@ -505,8 +749,8 @@ global_connect
 check_supply_pins
 
 # TRUNK ROUTING RULE
-# The trunk, from the OR3 through its repeaters and branch buffers to the
-# member gates and the roots of the shared regions, takes double width and
+# The trunk, from the OR3 through its repeaters, taps and branch buffers to
+# the member gates and the roots of the shared regions, takes double width and
 # spacing on M6 and M7. With the rule on every net above the leaves, or with
 # those nets held to M6 and M7, global routing kept 51 and 364 overflows in
 # the RAM channels. The rule is set only now, because timing repair stops on a
@@ -521,7 +765,7 @@ foreach net [$block getNets] {
   }
   set name [[$driver getInst] getName]
   if {$name eq "u_clock_control.u_core_mux.u_root.u_or" || [string match clock_repeater_* $name]
-      || [string match clock_branch_* $name]} {
+      || [string match clock_branch_* $name] || [string match clock_tap_* $name]} {
     $net setSigType CLOCK
     $net setNonDefaultRule $trunk_rule
     incr trunk_nets
