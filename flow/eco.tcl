@@ -32,18 +32,18 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-# The repairs run before the incremental global route starts. Started
-# first, it handed the rebuffering its routes, which do not reach every pin
-# of a routed database (RSZ-0074 on R07).
-# Buffer removal is left out of the setup repair: without global routes its
-# slew estimate crashed the repair on R07's routed database.
+# The incremental global route starts before the repairs, because its
+# callbacks crash on a resized cell otherwise (R07). Its routes do not reach
+# every pin of a routed database, so the setup repair only resizes and
+# swaps: rebuffering stopped on RSZ-0074, and buffer removal crashed in its
+# slew estimate.
+global_route -start_incremental
 unset_dont_use [get_lib_cells $::slvt_repair_cells]
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning
 set_dont_use $::dont_use_cells
 repair_timing -hold -hold_margin 10
 report_stage_timing
 repair_scan_hold
-global_route -start_incremental
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] &&
