@@ -1,0 +1,147 @@
+R07 Port buffers, slew margin and shift hold
+============================================
+
+R07 rebuilds R06 from the clock tree stage, on the same placement
+(``5_place.odb`` of commit 011aa4c, unchanged), with fixes for four of
+R06's sign-off misses:
+
+- Each PLL pin drives one ``BUFx12f`` at the pin before the clock mux
+  (``flow/cts.tcl``). R06 failed ``port_buffers`` on ``clk_pll_a`` and
+  ``clk_pll_b``.
+- ``repair_design`` runs with a slew margin of 30% after global routing
+  (``flow/cts_repair.tcl``). On R06, 32 receive lane inputs reached 0.416 ns
+  at SS after extraction, where the estimate after global routing had
+  passed them.
+- A new stage, ``grt-shift`` (``flow/grt_shift.tcl``), repairs hold in the
+  shift SDC on the same global route. R06 missed shift hold at sign-off by
+  up to 74.8 ps at FF on three kinds of path that the func_a repairs do not
+  see: scan_in to the falling-edge RAM registers at the chain heads, the
+  chain hops between the ring node and the core, and the ring request into
+  ``u_reg_bank.u_request_sync.u_meta``.
+- The region-split, balanced tree of ``runs/tree_study.rst`` is built for
+  the first time on a routed run.
+
+The run is ``make final ECO=1 THREADS=6`` from the tree stage to detailed
+routing (commit 3471305 with aa7f75b for ``grt-shift``), then the ECO stage
+at 10 threads.
+
+Shift hold repair
+-----------------
+
+The shift SDC holds ``test_mode`` at 1, so every member clock gate has its
+test enable tied high, and OpenSTA passes no edge through such a gate. The
+stage lifts that case analysis and puts false paths on the PLL clocks, so
+that the member registers are timed on the scan clock through their gates,
+as the sign-off timer times them. ``check_setup`` is not used as a gate in
+this mode, because scan enable leaves every functional data pin of a scan
+flop unchecked.
+
+The session holds the SS and FF scenes together, and its hold figures are
+pessimistic against the sign-off timer, which loads one corner at a time.
+Before the repair it read -142.3 ps at ``u_reg_bank.scratch[31]`` (scan
+input) and -135.6 ps at the request synchroniser, where sign-off read
+-74.8 ps on R06. The repair therefore adds more delay than sign-off needs:
+
+::
+
+    Shift mode before the repair:
+    worst slack min -142.32
+    [INFO RSZ-0046] Found 594 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1138 hold buffers.
+    Shift mode after the repair:
+    worst slack min 7.60
+
+The buffers do not stay on shift-only paths. We listed the first existing
+cell after every new buffer (818 loads): 277 are input buffers of receive
+data ports, 319 are earlier hold buffers, 85 are functional data pins in
+the register bank and the receive lanes, 28 are scan inputs and the rest
+are logic gates and placement buffers. The receive inputs and the register
+bank's ring captures are also functional paths, so the shift repair can
+cost func_a setup there. The ECO stage below reads func_a on the extracted
+wires after it.
+
+Flow figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - R06
+     - R07
+   * - Tree stage, setup / hold after repair (ps)
+     - -1.81 / +9.94
+     - +0.67 / +9.88
+   * - Global route, overflow
+     - none
+     - none
+   * - Global route, setup / hold before repair (ps)
+     - -83.1 / -29.1
+     - -90.5 / -25.3
+   * - Slew repair after global route
+     - 35 buffers on 18 nets
+     - 599 buffers on 292 nets
+   * - Hold buffers after global route (func_a)
+     - 1,149 + 1
+     - 825 + 1,362
+   * - Global route, setup / hold after repair (ps)
+     - -12.18 / +2.19
+     - -1.22 / +8.44
+   * - Shift hold buffers
+     - none
+     - 1,138
+   * - Design area after global route (um2)
+     - 43,945
+     - 44,145
+   * - Detailed route
+     - 0 violations, 63 min at 12 threads, 1,500,047 um
+     - 0 violations, 98 min at 6 threads, 1,500,413 um, 1,407,482 vias, peak 19.2 GB
+
+The routed database was extracted at the start of the ECO stage. Before the
+ECO the flow timer reads setup -55.8 ps at SS (13 endpoints, worst at member
+4's RAM ``addr_in[3]``) and hold -22.5 ps at FF (TNS -613 ps) in func_a.
+
+ECO stage
+---------
+
+The ECO stage ran four times on the routed database at 10 threads:
+
+- With the incremental global route started before the repairs, the setup
+  repair stopped on RSZ-0074 when it tried to rebuffer a write data net of
+  member 4's RAM from the global routes.
+- With the route started after the repairs, buffer removal crashed in its
+  slew estimate. Without buffer removal, the router's callbacks were still
+  registered and the first VT swap crashed in ``addDirtyNet``.
+- The stage now starts the incremental route first and repairs setup by
+  resizing and pin swapping only (``-skip_buffering -skip_buffer_removal
+  -skip_gate_cloning``).
+
+On the fourth attempt the repairs on extracted wires gave:
+
+::
+
+    worst slack max -55.84          (func_a, SS, before)
+    worst slack min -22.53          (func_a, FF, before)
+    [INFO RSZ-0051] Resized 13 instances: 1 up, 0 up match, 0 down, 12 VT
+    [INFO RSZ-0032] Inserted 14 hold buffers.
+    worst slack max 0.22
+    worst slack min 10.06
+    scan input hold in func_a: -45.921 -> -7.925 ps, 29 hold buffers
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    ECO: 1505 cells new, 13 resized and 0 moved, 4406 cells with their neighbours, 9180 nets to route again
+
+The repairs report 43 new buffers, and the stage counts 1,505 new cells.
+The difference was not read before this record was written. The
+incremental global route rerouted 1,138 nets with no overflow, and the
+detailed route of the ECO had started when the session ended, so the ECO
+database, the final GDS and the timing after the ECO do not exist yet.
+
+What was not run
+----------------
+
+No sign-off run has judged R07, and the own checks (``make -k checks``)
+have not run on it. The figures above are the flow's own timer on
+estimated wires after global routing and on extracted wires after detailed
+routing. The shift hold repair has not been judged by the sign-off timer.
+The tree of this run is the one of ``runs/tree_study.rst`` before its
+second round, which came later and is not in this layout.
