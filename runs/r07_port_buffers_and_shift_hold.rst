@@ -25,6 +25,12 @@ The run is ``make final ECO=1 THREADS=6`` from the tree stage to detailed
 routing (commit 3471305 with aa7f75b for ``grt-shift``), then the ECO stage
 at 10 threads.
 
+.. image:: ../doc/images/r07_route.png
+   :width: 420
+
+*R07 after detailed routing (``7_route.odb``, before the ECO), drawn by
+``scripts/layout_picture.tcl``.*
+
 Shift hold repair
 -----------------
 

@@ -71,3 +71,12 @@ area is the standard-cell area with taps after the stage.
      - 0
      - 0 router violations, sign-off drc passes
      - 43,945 um2 with the RAMs (global route)
+   * - R07 port buffers and shift hold
+     - 1c42e99
+     - detailed route; ECO repaired, its route stopped with the session
+     - +0.22 ps (ECO repair, extracted)
+     - 0
+     - +10.06 ps (FF, ECO repair, extracted)
+     - 0
+     - 0 router violations before the ECO
+     - 44,145 um2 with the RAMs (global route)
