@@ -60,7 +60,7 @@ Every figure above comes from the run named beside it, recorded in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen as of commit a5f54bb. Runs R05 and R06 were built from the
+The RTL is frozen as of commit a5f54bb. Runs R05, R06 and R07 were built from the
 same RTL (R05 from branch point f2548c4, whose `rtl/` is identical). After the freeze an RTL
 change needs a reason from a sign-off report, a review finding or a failing
 test, given in its commit message and in the record of the first run that
@@ -97,8 +97,9 @@ It runs the model and check tests, `signoff run signoff/nilgiri_xc.toml --only
 lock,design,bench,coverage,mutants`, and the flow through global placement
 with `scripts/check_floorplan.py` and `signoff run --early` on the placed
 database. The flow stages are `make synth scan floorplan pdn gpl place cts
-grt route eco final`, each rerun only when the content of its inputs
-changes. `grt` routes globally and repairs, `route` routes in detail and
+grt grt-shift route eco final`, each rerun only when the content of its inputs
+changes. `grt` routes globally and repairs in `func_a`, `grt-shift` repairs
+hold in `shift` on the same global route, `route` routes in detail and
 fills, and `eco` repairs what is left on extracted wires and routes only the
 nets it changed. The ECO stage has not yet finished on a whole design, so
 `make final` takes the routed database as it is unless `ECO=1` is given.
@@ -107,6 +108,9 @@ Results go to `build/flow/`.
 `make signoff` builds the final database, runs `signoff run
 signoff/nilgiri_xc.toml` and then the project's own checks (`make checks`),
 and fails if either fails. Each check writes its log to `build/flow/logs/`.
+The whole sign-off run of R06 took 4 h 40 min at `-j 8`, most of it in the
+nine timing sessions and the three constraint audits, which run one after
+another.
 
 | Target | Own check on the final netlist and database |
 |---|---|
