@@ -53,3 +53,12 @@ proc report_stage_timing {} {
   report_worst_slack -min
   report_tns -min
 }
+
+# Any overflow stops the stage, before detailed routing. The caller sets
+# congestion_report.
+proc global_route_or_stop {args} {
+  if {[catch {global_route {*}$args -congestion_report_file $::congestion_report} message]} {
+    puts "Global routing left overflow. The congestion map is $::congestion_report, for the DRC viewer."
+    error $message
+  }
+}

@@ -19,12 +19,6 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Any overflow stops the stage here, before detailed routing.
 file mkdir $flow_dir/reports
 set congestion_report $flow_dir/reports/7_route_congestion.rpt
-proc global_route_or_stop {args} {
-  if {[catch {global_route {*}$args -congestion_report_file $::congestion_report} message]} {
-    puts "Global routing left overflow. The congestion map is $::congestion_report, for the DRC viewer."
-    error $message
-  }
-}
 global_route_or_stop -congestion_iterations 100 -verbose
 
 # REPAIR AFTER GLOBAL ROUTE

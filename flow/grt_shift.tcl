@@ -37,12 +37,6 @@ set_false_path -to [get_clocks {pll_a pll_b}]
 set_global_routing_layer_adjustment M2-M7 0.25
 file mkdir $flow_dir/reports
 set congestion_report $flow_dir/reports/7_2_route_congestion.rpt
-proc global_route_or_stop {args} {
-  if {[catch {global_route {*}$args -congestion_report_file $::congestion_report} message]} {
-    puts "Global routing left overflow. The congestion map is $::congestion_report, for the DRC viewer."
-    error $message
-  }
-}
 global_route_or_stop -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
 puts "Shift mode before the repair:"
