@@ -140,7 +140,11 @@ The repairs report 43 new buffers, and the stage counts 1,505 new cells.
 The difference was not read before this record was written. The
 incremental global route rerouted 1,138 nets with no overflow, and the
 detailed route of the ECO had started when the session ended, so the ECO
-database, the final GDS and the timing after the ECO do not exist yet.
+database, the final GDS and the timing after the ECO do not exist yet. Its
+first pass ended with 19,036 violations, about as many as the first pass of
+the whole route (26,802 at 70%), so the router works over far more than the
+9,180 nets whose wires were taken out, and the stage costs about as much as
+the route stage itself.
 
 What was not run
 ----------------
