@@ -144,8 +144,10 @@ Each group context of the aligner holds its hunt state machine, a found mask, a
 block counter and snapshot per possible member, the reference choice over
 eight members, the offsets, the pending edit and the output alignment check.
 ``N_GROUPS`` scales these contexts, which makes it the parameter that moves the
-size most. It is set at the first synthesis to bring the cell count nearest
-50,000, within the legal range of 2 to 8.
+size most. The first estimate put the block near 50,000 cells with four
+groups. The frozen RTL synthesizes to 80,154 cells at ``N_GROUPS`` = 2, the
+lowest legal value, so the planned size is corrected to about 80,000 cells
+at synthesis. The count is not moved by padding or by cutting function.
 
 Clocks
 ------
@@ -254,12 +256,12 @@ the wire and the first register.
 Floorplan
 ---------
 
-The macros take 8 x (33.25 x 84 + 8.93 x 42) = 25,344 um2. With about
-12,000 um2 of standard cells after the scan swap, a starting utilization of
-46% gives a core of about 81,000 um2, 241 um wide and 337 um tall at 1:1.4.
-The floorplan script computes the outline from the scan-replaced netlist, not
-from plain flops, which are 0.073 um2 smaller each and would make the core
-about 4 um too narrow for the bands.
+The macros take 8 x (33.25 x 84 + 8.93 x 42) = 25,344 um2. The frozen
+netlist has about 16,100 um2 of standard cells after the scan swap, and a
+starting utilization of 46% at 1:1.4 gives it a core of 253.692 x 355.050 um
+(90,073 um2, 1:1.3995) in a die of 259.092 x 362.610 um (93,949 um2). The
+outline is fixed at these figures in the floorplan settings. The floorplan
+check reports the utilization that the current netlist has in it.
 
 - West band, about 35 um wide: the receive port flops in eight lane slices of
   42 um, lane 0 at the top, and the crossbar beside them. Each received bit

@@ -34,9 +34,6 @@ foreach inst [$block getInsts] {
 puts [format "Standard cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
 # OUTLINE
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect_ratio / $row_height) * $row_height}]
 set core_lx [expr {$margin_sites * $site_width}]
 set core_ly [expr {$margin_rows * $row_height}]
 set core_ux [expr {$core_lx + $core_width}]

@@ -1,8 +1,12 @@
 # OUTLINE
-# The core is sized for 46% starting utilization at a width to height ratio
-# of 1:1.4. The die margins keep the same ratio, 50 sites and 14 rows.
+# The outline is fixed at the size that 46% starting utilization at 1:1.4
+# gave on the netlist frozen with the RTL (80,154 cells): a core of
+# 253.692 x 355.050 um (4,698 sites by 1,315 rows) and a die of
+# 259.092 x 362.610 um. The die margins are 50 sites and 14 rows.
 set target_utilization 0.46
 set aspect_ratio 1.4
+set core_width 253.692
+set core_height 355.050
 set margin_sites 50
 set margin_rows 14
 

@@ -73,7 +73,7 @@ def read_settings(path):
                 settings[name] = float(value)
             except ValueError:
                 settings[name] = value
-    for name in ("target_utilization", "aspect_ratio", "channel_min", "halo", "channel_density",
+    for name in ("target_utilization", "aspect_ratio", "core_width", "core_height", "channel_min", "halo", "channel_density",
                  "north_members", "south_members", "north_orient", "south_orient"):
         if name not in settings:
             raise CheckError(f"{path} does not set {name}")
@@ -192,6 +192,22 @@ def rule_placed_utilization(settings, layout):
     high = 100.0 * settings["target_utilization"] + PLACED_GROWTH
     figure = layout.utilization(with_taps=True)
     return f"{figure:.2f}% with taps, bounds {low:.2f} to {high:.2f}", low <= figure <= high
+
+
+def rule_fixed_outline(settings, layout):
+    width = layout.core[2] - layout.core[0]
+    height = layout.core[3] - layout.core[1]
+    margins = (layout.core[0] - layout.die[0], layout.core[1] - layout.die[1],
+               layout.die[2] - layout.core[2], layout.die[3] - layout.core[3])
+    die_area = (layout.die[2] - layout.die[0]) * (layout.die[3] - layout.die[1])
+    good = (math.isclose(width, settings["core_width"], abs_tol=1e-3)
+            and math.isclose(height, settings["core_height"], abs_tol=1e-3)
+            and math.isclose(margins[0], margins[2], abs_tol=1e-3)
+            and math.isclose(margins[1], margins[3], abs_tol=1e-3))
+    figure = (f"core {width:.3f} x {height:.3f} um, die {layout.die[2] - layout.die[0]:.3f} x "
+              f"{layout.die[3] - layout.die[1]:.3f} um ({die_area:.1f} um2), "
+              f"settings core {settings['core_width']:.3f} x {settings['core_height']:.3f} um")
+    return figure, good
 
 
 def rule_outline(settings, layout):
@@ -578,6 +594,7 @@ def main():
         found = members(layout)
         results.append(("floorplan utilization", *rule_floorplan_utilization(settings, floorplan)))
         results.append(("placed utilization", *rule_placed_utilization(settings, layout)))
+        results.append(("fixed outline", *rule_fixed_outline(settings, layout)))
         results.append(("outline", *rule_outline(settings, layout)))
         results.append(("macro rows and orientation", *rule_macro_rows(settings, layout, found)))
         complete = sorted(found) == list(range(8)) and all(

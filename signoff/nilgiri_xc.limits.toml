@@ -91,3 +91,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_blocks_per_cycle"
 min = 2.0
+
+# Outline from the requirements' 46% starting utilization at 1:1.4, on the
+# netlist frozen with the RTL: die 259.092 x 362.610 um (93,949.4 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 93950

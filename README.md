@@ -42,14 +42,14 @@ slew margin and a shift hold stage, and has not yet been judged by sign-off.
 | Pull to data | at most 3 cycles | exactly 3, checked on every pull | every bench run |
 | Fill threshold to idle edit | within 4 cycles | held by the bench's window rule | bench `fill` |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20; the two survivors (a member enable's reset hold one edge shorter, member 3's clock gate test pin stuck at 1) change nothing seen at the ports | `signoff run --only lock,design,bench,coverage,mutants`, a7f35a0 |
-| Cells | about 50,000, at most 100,000 at synthesis | 80,154 at synthesis, 101,033 in the final layout (taps aside) | R06 |
+| Cells | about 80,000 planned at synthesis (corrected from 50,000), at most 100,000 | 80,154 at synthesis with `N_GROUPS` = 2, the lowest legal value, 101,033 in the final layout (taps aside) | R06 |
 | Setup, SS, `func_a` | 0 at sign-off, about -44 ps at placement | -12.18 ps after global route repair, -29.5 ps at sign-off, -33.9 ps at the `tx_data` outputs (open) | R06 |
 | Setup, SS, `func_b` | 0 | +283.2 ps at sign-off | R06 |
 | Setup, SS, `shift` | 0 | +467.0 ps at sign-off | R06 |
 | Hold | 0 | -9.2 ps at FF in `func_a` and `func_b`, -74.8 ps at FF in `shift` (open) | R06 |
 | Core skew, insertion | 80 ps, 350 ps | 144.9 ps, 457.0 ps at SS in `func_a`, routed and extracted (open) | R06, `make check-clock` |
 | SLVT share | at most 25% of cells | 1.44% of the logic cells in the final database | R06, `make check-slvt` |
-| Outline | rectangle 1:1.4, 46% at start | die 259.092 x 362.610 um, core 253.692 x 355.050 um (90,073 um2), 1:1.3995, 46.02% | R06 |
+| Outline | rectangle 1:1.4, 46% at start, die at most 93,950 um2 | fixed at die 259.092 x 362.610 um (93,949 um2), core 253.692 x 355.050 um (90,073 um2), 1:1.3995, 46.02% on the frozen netlist | R06 |
 | Signal layers | M1 to M7 | routing layers M2 to M7 set in the database | R03 |
 | Static IR | 3% per rail | 1.94% on VDD, 1.49% on VSS (signoff `ir`, static, supplies at the M9 pins) | R06 |
 | Scan | 16 chains | 26,028 scan flops in 16 chains, shift simulated through all 16 on the final netlist | R06, `make check-scan` |
