@@ -19,10 +19,13 @@ proc repair_electrical {} {
 
 # Setup at SS with the combinational SLVT cells freed, as in placement,
 # then hold at FF. Hold repair leaves 10 ps for the difference between
-# estimated and extracted wires.
-proc repair_stage_timing {} {
+# estimated and extracted wires. After global routing, setup is repaired
+# with a margin as well: R06 and R07 lost 25 to 55 ps between the global
+# route estimate and extraction, most of it on the RAM address and write
+# data pins.
+proc repair_stage_timing {{setup_margin 0}} {
   unset_dont_use [get_lib_cells $::slvt_repair_cells]
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_margin
   set_dont_use $::dont_use_cells
   repair_timing -hold -hold_margin 10
 }

@@ -31,7 +31,7 @@ detailed_placement
 global_route_or_stop -end_incremental
 
 estimate_parasitics -global_routing
-repair_stage_timing
+repair_stage_timing 30
 repair_scan_hold
 global_route -start_incremental
 detailed_placement
