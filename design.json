@@ -4,7 +4,7 @@
     "rtl/xc_sync_bit.sv",
     "rtl/xc_reset_sync.sv",
     "rtl/xc_clock_gate.sv",
-    "rtl/xc_clock_or3.sv",
+    "rtl/xc_clock_root.sv",
     "rtl/xc_clock_test_mux.sv",
     "rtl/xc_clock_mux_side.sv",
     "rtl/xc_clock_mux.sv",

@@ -5,9 +5,9 @@ create_clock -name pll_a -period 888.889 [get_ports clk_pll_a]
 create_clock -name pll_b -period 1600 [get_ports clk_pll_b]
 create_clock -name ring -period 4000 [get_ports clk_ring]
 
-# The core clock is the output of the OR3 cell that joins the three gated
-# clocks of the glitch-free mux. PLL A drives it in this mode.
-set mux_root [get_pins -of_objects [get_cells u_clock_control.u_core_mux.u_root.*] -filter "direction == output"]
+# The core clock is the output of the glitch-free mux, at the NOR2 that
+# drives its root. PLL A drives it in this mode.
+set mux_root [get_pins u_clock_control.u_core_mux.u_root.u_drive/Y]
 create_generated_clock -name core -source [get_ports clk_pll_a] -master_clock pll_a -divide_by 1 -combinational $mux_root
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -7,11 +7,11 @@ create_clock -name scan -period $scan_period [get_ports clk_scan]
 create_clock -name pll_a -period 888.889 [get_ports clk_pll_a]
 create_clock -name pll_b -period 1600 [get_ports clk_pll_b]
 
-# The core clock is the output of the OR3 cell that joins the three gated
-# clocks of the glitch-free mux, and the scan clock drives it in this mode.
+# The core clock is the output of the glitch-free mux, at the NOR2 that
+# drives its root, and the scan clock drives it in this mode.
 # The timer passes the PLL clocks through their closed gates, so only this
 # clock leaves the mux.
-set mux_root [get_pins -of_objects [get_cells u_clock_control.u_core_mux.u_root.*] -filter "direction == output"]
+set mux_root [get_pins u_clock_control.u_core_mux.u_root.u_drive/Y]
 create_generated_clock -name core -source [get_ports clk_scan] -master_clock scan -divide_by 1 -combinational $mux_root
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

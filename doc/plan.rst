@@ -74,7 +74,7 @@ SRAM, clock gate, clock mux cell and synchronizer sits behind a wrapper.
        and acknowledge crossing between them
    * - clock control
      - ``xc_clock_control``, ``xc_clock_mux``, ``xc_clock_mux_side`` and
-       the cell wrappers ``xc_clock_gate``, ``xc_clock_or3``,
+       the cell wrappers ``xc_clock_gate``, ``xc_clock_root``,
        ``xc_clock_test_mux``, ``xc_reset_sync``, ``xc_sync_bit``
      - 1
      - glitch-free mux, ring test mux, reset synchronizers, member clock gates
@@ -301,7 +301,7 @@ member gates, the shared logic and the sixteen macro clock pins with at most
      - Budget at SS
    * - PLL pin to mux, buffered up a south channel
      - 80 ps
-   * - clock gate and OR3 of the mux
+   * - clock gate and root of the mux
      - 60 ps
    * - trunk to the member gates and shared logic
      - 110 ps

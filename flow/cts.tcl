@@ -9,13 +9,15 @@ read_mode_sdc func_a
 check_constraints
 
 # CLOCK CELLS
-# The mux cells, the member gates and the ring test mux move to SLVT and a
+# The mux gates, the member gates and the ring test mux move to SLVT and a
 # stronger drive, because their delay is in every core and ring latency.
-# Each is matched by its place in the clock control, not by its cell.
+# Each is matched by its place in the clock control, not by its cell. The
+# PLL side gates take the size whose fall and rise delays cancel those of
+# the port buffer and the mux root, so that PLL A keeps equal phases at the
+# mux output. The root cells come from the RTL.
 set clock_cells {
-  u_clock_control.u_core_mux.u_side_*.u_gate.u_icg ICGx2_ASAP7_75t_SL
+  u_clock_control.u_core_mux.u_side_*.u_gate.u_icg ICGx6p67DC_ASAP7_75t_SL
   u_clock_control.u_core_mux.u_scan_gate.u_icg     ICGx2_ASAP7_75t_SL
-  u_clock_control.u_core_mux.u_root.u_or           OR3x4_ASAP7_75t_SL
   u_clock_control.g_member*.u_gate.u_icg           ICGx8DC_ASAP7_75t_SL
   u_clock_control.u_ring_mux.u_mux                 AO22x2_ASAP7_75t_SL
 }
@@ -30,6 +32,12 @@ foreach {pattern master_name} $clock_cells {
     error "No clock cell matches $pattern"
   }
 }
+
+# MUX PHASE BALANCE
+# Repair must neither resize nor buffer the balanced mux cells, since any
+# change to them or to the net between the root cells skews the phases of
+# PLL A. The root cells are protected from placement on.
+set_dont_touch [get_cells u_clock_control.u_core_mux.u_side_*.u_gate.u_icg]
 
 # RAM CLOCK PINS
 # The tree builder puts the RAMs on a macro tree of their own and clocks
@@ -184,7 +192,7 @@ foreach net [list [[$block findBTerm clk_pll_a] getNet] [[$block findBTerm clk_p
   }
   repeat_net $net {*}[load_centre $net]
 }
-set root_net [[[$block findInst u_clock_control.u_core_mux.u_root.u_or] findITerm Y] getNet]
+set root_net [[[$block findInst u_clock_control.u_core_mux.u_root.u_drive] findITerm Y] getNet]
 set trunk_net [repeat_net $root_net $centre_x $centre_y]
 puts "Clock repeaters: $repeaters, trunk ends on [$trunk_net getName]"
 
@@ -484,11 +492,9 @@ foreach gate [get_cells u_clock_control.g_member*.u_gate.u_icg] {
     $hub rename clock_member_${member}_hub
   }
 
-  # The falling-edge sinks are clocked about 26 ps late by the OR3, whose
-  # output falls slower than it rises. They fill a column beside the RAMs,
-  # 126 um tall, and form two groups of their own, fed by a second hub
-  # buffer beside the hub on the hub's input, so that their roots see a
-  # light driver. One root at the hub for the whole column drove 16 leaves
+  # The falling-edge sinks fill a column beside the RAMs, 126 um tall, and
+  # form two groups of their own, fed by a second hub buffer beside the hub
+  # on the hub's input, so that their roots see a light driver. One root at the hub for the whole column drove 16 leaves
   # over 130 um (slew 146 ps).
   if {[llength $falling]} {
     set name clock_member_${member}_falling
@@ -749,7 +755,7 @@ global_connect
 check_supply_pins
 
 # TRUNK ROUTING RULE
-# The trunk, from the OR3 through its repeaters, taps and branch buffers to
+# The trunk, from the mux root through its repeaters, taps and branch buffers to
 # the member gates and the roots of the shared regions, takes double width and
 # spacing on M6 and M7. With the rule on every net above the leaves, or with
 # those nets held to M6 and M7, global routing kept 51 and 364 overflows in
@@ -764,7 +770,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [[$driver getInst] getName]
-  if {$name eq "u_clock_control.u_core_mux.u_root.u_or" || [string match clock_repeater_* $name]
+  if {$name eq "u_clock_control.u_core_mux.u_root.u_drive" || [string match clock_repeater_* $name]
       || [string match clock_branch_* $name] || [string match clock_tap_* $name]} {
     $net setSigType CLOCK
     $net setNonDefaultRule $trunk_rule

@@ -9,9 +9,8 @@ set balance_buffers 0
 
 # The latest arrival of the core clock's active edge at a clock pin, in ps
 # after that edge. The falling-edge registers (the RAM write data in every
-# member) are timed by their own edge, which leaves the mux OR3 about 25 ps
-# later than the rising one, and would be balanced wrongly by the rising
-# edge.
+# member) are timed by their own edge, whose tree delay differs from the
+# rising edge's, and would be balanced wrongly by the rising edge.
 proc core_arrival {pin} {
   if {![info exists ::fall_edge_pins]} {
     set ::fall_edge_pins [dict create]

@@ -50,7 +50,7 @@ if {![dict exists $sources $mode]} {
   error "No core clock source is known for mode $mode"
 }
 lassign [dict get $sources $mode] source_port source_clock source_gate
-set root_pin u_clock_control.u_core_mux.u_root.u_or/Y
+set root_pin u_clock_control.u_core_mux.u_root.u_drive/Y
 
 # The late arrival of a rising edge of one clock at a pin, in ps.
 sta::worst_slack_cmd max
@@ -112,7 +112,7 @@ proc spread {values} {
 set gate_arrival [arrival $source_gate/CLK $source_clock]
 set root_arrival [arrival $root_pin core]
 
-set root_net [[[$block findInst u_clock_control.u_core_mux.u_root.u_or] findITerm Y] getNet]
+set root_net [[[$block findInst u_clock_control.u_core_mux.u_root.u_drive] findITerm Y] getNet]
 set member_gates {}
 set shared_arrivals {}
 foreach sink [clock_sinks $root_net] {
@@ -157,7 +157,7 @@ set lines {}
 lappend lines "clock tree of $database, mode $mode, corner $flow_corner, [expr {$routed ? {extracted} : {placement estimate}}]"
 lappend lines [format "%-44s %8s %8s %8s" segment min max budget]
 lappend lines [format "%-44s %8s %8.1f %8s" "$source_port pin to mux gate" "" $gate_arrival 80]
-lappend lines [format "%-44s %8s %8.1f %8s" "mux gate and OR3" "" [expr {$root_arrival - $gate_arrival}] 60]
+lappend lines [format "%-44s %8s %8.1f %8s" "mux gate and root" "" [expr {$root_arrival - $gate_arrival}] 60]
 lappend lines [format "%-44s %8.1f %8.1f %8s" "trunk to the member gates" \
   [expr {$trunk_min - $root_arrival}] [expr {$trunk_max - $root_arrival}] 110]
 lappend lines [format "%-44s %8.1f %8.1f %8s" "member gate and leaf tree" $leaf_min $leaf_max 100]

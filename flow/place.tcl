@@ -5,6 +5,13 @@ read_stage_db $flow_dir/4_pdn.odb
 read_mode_sdc func_a
 check_constraints
 
+# MUX ROOT
+# The two root cells of the core clock mux and the net between them are
+# sized in the RTL so that PLL A keeps equal phases at the mux output. No
+# repair may resize or buffer them.
+set_dont_touch [get_cells u_clock_control.u_core_mux.u_root.*]
+set_dont_touch [get_nets -of_objects [get_pins u_clock_control.u_core_mux.u_root.u_join/Y]]
+
 # GLOBAL PLACEMENT
 # Cells are held to 55% per bin, so that the port buffers, repair and the
 # clock tree, which add about ten points, leave them near the 65% at which

@@ -32,6 +32,11 @@ foreach macro [dict get $design macros] {
 }
 read_liberty -lib {*}$logic_libs {*}$seq_libs {*}$macro_libs
 
+# The root of the core clock mux instantiates an SLVT cell. The SLVT
+# library is read for its cell definitions alone, and ABC never maps to it.
+set root_libs [list $lib_dir/asap7sc7p5t_SIMPLE_SLVT_${corner}_nldm_211120.lib.gz]
+read_liberty -lib {*}$root_libs
+
 set dont_use {}
 foreach pattern $::env(SYNTH_DONT_USE) {
   lappend dont_use -dont_use $pattern
@@ -113,7 +118,7 @@ check -assert -mapped
 
 # REPORT
 set stat_args {}
-foreach lib [concat $logic_libs $seq_libs $macro_libs] {
+foreach lib [concat $logic_libs $seq_libs $root_libs $macro_libs] {
   lappend stat_args -liberty $lib
 }
 set stat [tee -q -s result.string stat {*}$stat_args]

@@ -51,7 +51,7 @@ module xc_clock_mux (
     );
 
     // ROOT
-    xc_clock_or3 u_root (
+    xc_clock_root u_root (
         .clk_a   (gated_a),
         .clk_b   (gated_b),
         .clk_c   (gated_scan),
