@@ -47,6 +47,29 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The clock branch of a flop is the clock gate, other clock cell or port
+# that drives its clock pin through buffers and inverters alone.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {$net eq "NULL"} {
+      error "the clock pin of [$inst getName] is not connected"
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      error "the clock net [$net getName] of [$inst getName] has no driver"
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "the clock of [$inst getName] passes more than 100 buffers"
+}
+
 # SCAN FLOPS
 # Only the flops that the scan stage swapped are stitched. Synchronizers and
 # the clock mux flops keep their kit cells and stay out of every chain.
@@ -63,7 +86,7 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     error "scan flop [$inst getName] is not placed"
   }
-  lappend flops [list $inst {*}[center $inst] $edge]
+  lappend flops [list $inst {*}[center $inst] $edge [clock_branch $inst]]
 }
 set flop_count [llength $flops]
 if {$flop_count < $scan_chains} {
@@ -94,10 +117,11 @@ set port_order [lsort -integer -index 1 $port_order]
 # Every chain starts with falling-edge flops, because a falling-edge flop
 # behind a rising-edge one would take the value shifted in the same cycle.
 # The falling-edge flops sit only in the RAM wrappers, so they are dealt out
-# on their own, in equal groups from west to east, ahead of the rising-edge
-# flops, which are cut into equal strips from west to east. Each group and
-# strip runs up its west half and down its east half, so that the chain's
-# head and tail lie on the south edge beside the scan pins.
+# on their own, in equal groups, ahead of the rising-edge flops, which are
+# cut into equal groups too. Both lists run branch by branch, the branches
+# from west to east and each one's flops from west to east, so that a chain
+# changes clock branch only where its share of the list does. Each run of
+# one branch within a chain goes up its west half and down its east half.
 proc serpentine {flops} {
   set middle [lindex [lsort -integer -index 1 $flops] [expr {[llength $flops] / 2}] 1]
   set west {}
@@ -112,9 +136,49 @@ proc serpentine {flops} {
   return [list {*}[lsort -integer -index 2 $west] {*}[lsort -integer -decreasing -index 2 $east]]
 }
 
+proc by_branch {flops} {
+  set members [dict create]
+  foreach flop [lsort -integer -index 1 $flops] {
+    dict lappend members [lindex $flop 4] $flop
+  }
+  set order {}
+  dict for {branch group} $members {
+    set sum 0
+    foreach flop $group {
+      incr sum [lindex $flop 1]
+    }
+    lappend order [list $branch [expr {$sum / [llength $group]}]]
+  }
+  set result {}
+  foreach entry [lsort -integer -index 1 $order] {
+    lappend result {*}[dict get $members [lindex $entry 0]]
+  }
+  return $result
+}
+
+proc branch_runs {flops} {
+  set runs {}
+  set run {}
+  foreach flop $flops {
+    if {[llength $run] && [lindex $run end 4] ne [lindex $flop 4]} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $flop
+  }
+  if {[llength $run]} {
+    lappend runs $run
+  }
+  set result {}
+  foreach run $runs {
+    lappend result {*}[serpentine $run]
+  }
+  return $result
+}
+
 set falling {}
 set rising {}
-foreach flop [lsort -integer -index 1 $flops] {
+foreach flop $flops {
   if {[lindex $flop 3] eq "falling"} {
     lappend falling $flop
   } else {
@@ -124,6 +188,8 @@ foreach flop [lsort -integer -index 1 $flops] {
 if {[llength $falling] < $scan_chains} {
   error "only [llength $falling] falling-edge scan flops for $scan_chains chain heads"
 }
+set falling [by_branch $falling]
+set rising [by_branch $rising]
 
 set chains {}
 for {set strip_index 0} {$strip_index < $scan_chains} {incr strip_index} {
@@ -132,9 +198,38 @@ for {set strip_index 0} {$strip_index < $scan_chains} {incr strip_index} {
     set count [llength $group]
     set first [expr {$strip_index * $count / $scan_chains}]
     set last [expr {($strip_index + 1) * $count / $scan_chains - 1}]
-    lappend order {*}[serpentine [lrange $group $first $last]]
+    lappend order {*}[branch_runs [lrange $group $first $last]]
   }
   dict set chains [lindex $port_order $strip_index 0] $order
+}
+
+# LOCK-UP LATCHES
+# A hop between two clock branches gets a latch clocked by the launching
+# flop's clock, which holds the launched value for half a cycle, so the
+# capturing flop may be clocked up to half a cycle later than the launching
+# one. A rising-edge flop takes a latch open while its clock is low, and a
+# falling-edge flop one open while its clock is high. A falling-edge flop
+# followed by a rising-edge one has that half cycle already.
+set lock_up_masters [dict create rising [$db findMaster DLLx1_ASAP7_75t_R] falling [$db findMaster DHLx1_ASAP7_75t_R]]
+set lock_up_count 0
+
+proc lock_up_needed {launch capture} {
+  if {$launch eq {} || [lindex $launch 4] eq [lindex $capture 4]} {
+    return 0
+  }
+  return [expr {!([lindex $launch 3] eq "falling" && [lindex $capture 3] eq "rising")}]
+}
+
+proc lock_up_latch {chain launch data_net} {
+  set launch_inst [lindex $launch 0]
+  set name "scan_lockup_${chain}_$::lock_up_count"
+  incr ::lock_up_count
+  set latch [place_cell [dict get $::lock_up_masters [lindex $launch 3]] $name {*}[center $launch_inst]]
+  [$latch findITerm CLK] connect [[$launch_inst findITerm CLK] getNet]
+  [$latch findITerm D] connect $data_net
+  set output [odb::dbNet_create $::block "${name}_q"]
+  [$latch findITerm Q] connect $output
+  return [list $latch $output]
 }
 
 # STITCH
@@ -159,8 +254,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   set members {}
+  set launch {}
   foreach flop $order {
     set inst [lindex $flop 0]
+    if {[lock_up_needed $launch $flop]} {
+      lassign [lock_up_latch $chain $launch $previous] latch previous
+      lappend members "[$latch getName] latch"
+    }
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous
@@ -170,6 +270,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       $output connect $net
     }
     set previous [$output getNet]
+    set launch $flop
     lappend members "[$inst getName] [lindex $flop 3]"
   }
 
@@ -197,15 +298,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   [$gate findITerm Y] connect $out_net
 
-  lappend chain_report [list $chain $scan_in_name $scan_out_name [llength $members] $members]
+  lappend chain_report [list $chain $scan_in_name $scan_out_name [llength [lsearch -all -inline -not $members "* latch"]] $members]
 }
 
 # LEGALIZE NEW CELLS
 detailed_placement
 
 # CHAIN FILE
-# One line a flop, in shift order from scan_in to scan_out, for the scan
-# shift simulation and the placement checks.
+# One line a flop or lock-up latch, in shift order from scan_in to scan_out,
+# for the scan shift simulation and the placement checks. The length counts
+# the flops alone, since a lock-up latch adds no shift cycle.
 set lengths {}
 set handle [open $flow_dir/scan_chains.txt w]
 foreach entry $chain_report {
@@ -217,4 +319,4 @@ foreach entry $chain_report {
   }
 }
 close $handle
-puts "scan chains: $scan_chains, flops $flop_count, lengths [lsort -integer -unique $lengths]"
+puts "scan chains: $scan_chains, flops $flop_count, lengths [lsort -integer -unique $lengths], lock-up latches $lock_up_count"

@@ -499,10 +499,18 @@ def behind_buffers(net):
 
 
 def scan_flop_driving(net, flops):
-    output = driver(behind_buffers(net))
-    if output is not None and output.getInst().getId() in flops:
-        return output.getInst()
-    return None
+    """The scan flop that drives a net, through buffers and lock-up latches."""
+    for _ in range(100):
+        output = driver(behind_buffers(net))
+        if output is None:
+            return None
+        inst = output.getInst()
+        if inst.getId() in flops:
+            return inst
+        if not re.match(r"D[HL]Lx", inst.getMaster().getName()) or inst.findITerm("D").getNet() is None:
+            return None
+        net = inst.findITerm("D").getNet()
+    raise CheckError(f"lock-up latches in a loop before {clean(net.getName())}")
 
 
 def follow_chain(index, block, flops):

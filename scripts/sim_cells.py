@@ -257,6 +257,18 @@ def _cell_model(name, cell, delay_ps, specify):
             "  always @(%s)" % " or ".join(events),
             "    " + "\n    ".join(body),
         ]
+    elif cell["latch"] and not cell["statetable"]:
+        latch = cell["latch"]
+        state, state_n = latch["vars"]
+        if "enable" not in latch or "data_in" not in latch or "clear" in latch or "preset" in latch:
+            raise ModelError("%s: only a plain D latch is handled" % name)
+        update = "%s <=%s %s;" % (state, " #(%g)" % delay_ps if delay_ps else "", verilog_expression(latch["data_in"]))
+        lines += [
+            "  reg %s;" % state,
+            "  wire %s = ~%s;" % (state_n, state),
+            "  always @*",
+            "    if (%s) %s" % (verilog_expression(latch["enable"]), update),
+        ]
     elif cell["latch"] or cell["statetable"]:
         raise ModelError("%s: latch and state table cells are not handled" % name)
 
@@ -269,7 +281,7 @@ def _cell_model(name, cell, delay_ps, specify):
         expression = verilog_expression(function)
         # Flop outputs follow their state variable at once, so every flop
         # updates in the same scheduling region.
-        pin_delay = "" if cell["ff"] else delay
+        pin_delay = "" if cell["ff"] or cell["latch"] else delay
         lines.append("  assign%s %s = %s;" % (pin_delay, pin, expression))
 
     if specify:

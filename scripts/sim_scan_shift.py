@@ -16,8 +16,20 @@ NAME = "SCAN SHIFT"
 TESTBENCH = check_tools.ROOT / "tests" / "sim" / "scan_shift_tb.sv"
 
 
+# A lock-up latch must hold the launching flop's value while that flop's
+# clock is in its active phase: open low behind a rising-edge flop, open high
+# behind a falling-edge one.
+LOCK_UP_MASTERS = {"rising": "DLL", "falling": "DHL"}
+# Synchroniser stages stay out of every chain, so that a shift never ends on
+# one and the crossing exceptions hold in the shift mode too.
+SYNCHRONISER = re.compile(r"\.u_(meta|sync)$")
+
+
 def parse_chains(path):
-    """Chains as listed by the stitcher, in shift order from scan_in."""
+    """Chains as listed by the stitcher, in shift order from scan_in.
+
+    Each chain keeps its flops, with their edges, and its lock-up latches,
+    each with the flop that launches into it."""
     chains = {}
     current = None
     for number, line in enumerate(check_tools.require_file(path, "chain file").read_text().splitlines(), 1):
@@ -25,22 +37,35 @@ def parse_chains(path):
             continue
         header = re.fullmatch(r"chain (\d+) (\S+) (\S+) (\d+)", line.strip())
         member = re.fullmatch(r"\s+(\S+) (rising|falling)", line)
+        latch = re.fullmatch(r"\s+(\S+) latch", line)
         if header:
             index = int(header.group(1))
             if index in chains:
                 raise InputError("%s:%d: chain %d is listed twice" % (path, number, index))
             if header.group(2) != "scan_in[%d]" % index or header.group(3) != "scan_out[%d]" % index:
                 raise InputError("%s:%d: chain %d must run from scan_in[%d] to scan_out[%d]" % (path, number, index, index, index))
-            current = {"length": int(header.group(4)), "flops": []}
+            current = {"length": int(header.group(4)), "flops": [], "latches": []}
             chains[index] = current
         elif member and current is not None:
             current["flops"].append((member.group(1).replace("\\", ""), member.group(2)))
+        elif latch and current is not None:
+            if not current["flops"]:
+                raise InputError("%s:%d: lock-up latch %s has no flop ahead of it" % (path, number, latch.group(1)))
+            current["latches"].append((latch.group(1).replace("\\", ""), current["flops"][-1]))
         else:
             raise InputError("%s:%d: line not understood: %r" % (path, number, line))
     for index, chain in chains.items():
         if len(chain["flops"]) != chain["length"]:
             raise InputError("chain %d states %d flops and lists %d" % (index, chain["length"], len(chain["flops"])))
     return chains
+
+
+def clock_net(text, instance):
+    """The net on an instance's CLK pin in a flat Verilog netlist."""
+    name = "\\" + instance + " " if not re.fullmatch(r"[A-Za-z_][\w$]*", instance) else instance
+    match = re.search(r"\s%s\s*\((.*?)\);" % re.escape(name.strip()), text, re.DOTALL)
+    pin = re.search(r"\.CLK\s*\(\s*(\\\S+|[^\s)]+)\s*\)", match.group(1)) if match else None
+    return pin.group(1) if pin else None
 
 
 def write_netlist(odb, work):
@@ -92,6 +117,25 @@ def main():
             elif not master.startswith(wanted):
                 failures.append("chain %d: %s is a %s, listed as %s" % (index, flop, master, edge))
             chained.add(flop)
+    # LOCK-UP LATCHES
+    latch_count = 0
+    for index, chain in sorted(chains.items()):
+        for latch, (flop, edge) in chain["latches"]:
+            latch_count += 1
+            master = instances.get(latch)
+            wanted = LOCK_UP_MASTERS[edge]
+            if master is None:
+                failures.append("chain %d: lock-up latch %s is not in the netlist" % (index, latch))
+            elif not master.startswith(wanted):
+                failures.append("chain %d: lock-up latch %s behind the %s-edge flop %s is a %s, not a %s"
+                                % (index, latch, edge, flop, master, wanted))
+            elif clock_net(text, latch) is None or clock_net(text, latch) != clock_net(text, flop):
+                failures.append("chain %d: lock-up latch %s is not clocked by the net of %s" % (index, latch, flop))
+        for flop, edge in chain["flops"]:
+            if SYNCHRONISER.search(flop):
+                failures.append("chain %d: synchroniser stage %s is in the chain" % (index, flop))
+    print("lock-up latches %d" % latch_count)
+
     scan_flops = {name for name, master in instances.items() if master.startswith("SDF")}
     unchained = sorted(scan_flops - chained)
     print("scan flops in the netlist %d, in chains %d" % (len(scan_flops), len(chained)))

@@ -34,6 +34,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched at placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches of the scan chains, one at each hop between two clock branches; each is clocked by the launching flop's clock, holds its value for half a scan cycle and drives only the next flop's scan input"
+
 # CROSSINGS
 # Each crossing of the functional modes, by scheme. The core clock comes from
 # PLL A in func_a and from PLL B in func_b; the register ring runs on its own

@@ -36,6 +36,46 @@ def test_scan_shift_fails_on_a_skipped_flop(tmp_path):
     assert "FAIL: chain 0" not in output
 
 
+def test_scan_shift_passes_a_lock_up_latch(tmp_path):
+    code, output = run_script("sim_scan_shift.py", "--netlist", CASES / "scan" / "lockup.v",
+                              "--chains", CASES / "scan" / "chains_lockup.txt", "--expect-chains", "2", "--work", tmp_path)
+    assert code == 0, output
+    assert "lock-up latches 1" in output
+    assert "SCAN SHIFT PASS" in output
+
+
+def test_scan_shift_fails_on_a_lock_up_latch_open_in_the_launching_phase(tmp_path):
+    # The zero-delay shift passes either polarity, so the latch cell is judged
+    # against the edge of the flop ahead of it.
+    code, output = run_script("sim_scan_shift.py", "--netlist", CASES / "scan" / "lockup_open_high.v",
+                              "--chains", CASES / "scan" / "chains_lockup.txt", "--expect-chains", "2", "--work", tmp_path)
+    assert code == 1, output
+    assert "is a DHLx1_ASAP7_75t_R, not a DLL" in output
+
+
+def test_scan_shift_fails_on_a_lock_up_latch_on_another_clock(tmp_path):
+    netlist = (CASES / "scan" / "lockup.v").read_text()
+    moved = netlist.replace("scan_lockup_1_0 (.CLK(clk_core)", "scan_lockup_1_0 (.CLK(clk_member)")
+    assert moved != netlist
+    (tmp_path / "moved.v").write_text(moved)
+    code, output = run_script("sim_scan_shift.py", "--netlist", tmp_path / "moved.v",
+                              "--chains", CASES / "scan" / "chains_lockup.txt", "--expect-chains", "2", "--work", tmp_path)
+    assert code == 1, output
+    assert "is not clocked by the net of u_rx_port.middle_1" in output
+
+
+def test_scan_shift_fails_on_a_synchroniser_in_a_chain(tmp_path):
+    name = "u_reg_bank.u_request_sync.u_meta"
+    netlist = (CASES / "scan" / "good.v").read_text().replace("u_rx_port.tail_0", name)
+    chains = (CASES / "scan" / "chains.txt").read_text().replace("u_rx_port.tail_0", name)
+    (tmp_path / "synchroniser.v").write_text(netlist)
+    (tmp_path / "chains.txt").write_text(chains)
+    code, output = run_script("sim_scan_shift.py", "--netlist", tmp_path / "synchroniser.v",
+                              "--chains", tmp_path / "chains.txt", "--expect-chains", "2", "--work", tmp_path)
+    assert code == 1, output
+    assert "synchroniser stage %s is in the chain" % name in output
+
+
 def test_scan_shift_fails_without_the_chain_file(tmp_path):
     code, output = run_script("sim_scan_shift.py", "--netlist", CASES / "scan" / "good.v",
                               "--chains", tmp_path / "missing.txt", "--work", tmp_path)
