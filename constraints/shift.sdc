@@ -70,3 +70,15 @@ set_output_delay {*}$outside -min 0 $ring_outputs
 
 # CROSSINGS
 source [file join [file dirname [info script]] clock_control.tcl]
+
+# The ring node and the core both run on the scan clock here, so the ring
+# request and acknowledge would be timed as paths within one clock, and the
+# request's first synchroniser stage missed hold by 74.8 ps at FF on R06.
+# They keep the functional modes' crossing bounds, with the scan period as
+# the bound. Their data is don't-care in shift. Every scan flop takes its
+# scan input, so what a first stage captures reaches only its second stage
+# and, behind it, functional data pins. The synchroniser stages are plain
+# flops in no chain, so no shifted bit starts or ends on one (make
+# check-scan fails on a synchroniser stage listed in a chain).
+set core_period $scan_period
+source [file join [file dirname [info script]] ring_crossing.tcl]
