@@ -773,6 +773,8 @@ foreach net [$block getNets] {
 }
 puts "Trunk nets with the double-width rule: $trunk_nets"
 
+source [file dirname [info script]]/scan_reorder.tcl
+
 # REPORTS
 estimate_parasitics -placement
 report_design_area
