@@ -85,7 +85,7 @@ place-report: place
 # CLOCK TREE, ROUTING AND FINISHING
 cts: place
 	$(STAGE) cts --inputs flow/cts.tcl flow/setup.tcl flow/config.mk \
-		$(wildcard flow/cts_*.tcl) $(SDC_FILES) $(FLOW_DIR)/5_place.odb \
+		$(wildcard flow/cts_*.tcl) flow/scan_reorder.tcl $(SDC_FILES) $(FLOW_DIR)/5_place.odb \
 		--outputs $(FLOW_DIR)/6_cts.odb \
 		$(COMMON_SETTINGS) \
 		-- $(RUN_OPENROAD) flow/cts.tcl
