@@ -42,14 +42,16 @@ handoff-spef: parasitics
 		--outputs $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/nilgiri_xc_$(corner).spef) \
 		-- sh -c '$(foreach corner,$(VIEW_CORNERS),install -D -m 644 $(VIEW_DIR)/final_$(corner).spef $(HANDOFF_DIR)/nilgiri_xc_$(corner).spef &&) true'
 
-# The timing model of each corner is written in a session of its own, from
-# that corner's parasitics.
+# The timing model of each functional mode and corner is written in a
+# session of its own, from that corner's parasitics.
+LIBERTY_MODES = func_a func_b
+
 $(addprefix handoff-lib-,$(VIEW_CORNERS)): handoff-lib-%: parasitics-%
 	$(STAGE) handoff_lib_$* --inputs flow/views_liberty.tcl flow/setup.tcl $(SDC_FILES) \
 		$(FLOW_DIR)/final.odb $(VIEW_DIR)/final_$*.spef \
-		--outputs $(HANDOFF_DIR)/nilgiri_xc_$*.lib \
+		--outputs $(foreach mode,$(LIBERTY_MODES),$(HANDOFF_DIR)/nilgiri_xc_$(mode)_$*.lib) \
 		$(VIEW_SETTINGS) --setting FLOW_CORNER=$* \
-		-- $(RUN_OPENROAD) flow/views_liberty.tcl
+		-- sh -c 'for mode in $(LIBERTY_MODES); do FLOW_MODE=$$mode $(RUN_OPENROAD) flow/views_liberty.tcl || exit 1; done'
 
 # Each mode's constraints are written flat as the timer read them after the
 # tree, and the source files go beside them for their written reasons.
