@@ -187,6 +187,20 @@ check-floorplan: final
 
 checks: check-scan check-reset check-switch check-clock check-slvt check-floorplan
 
+# HAND-OFF VIEWS
+# Two copies of the block from its LEF and Liberty, timed at their ports in
+# each functional mode and corner. The tests edit copies of the views that
+# make handoff wrote, so they are skipped where there are none.
+.PHONY: check-views test-check-views
+
+check-views: handoff
+	mkdir -p $(CHECK_LOGS)
+	$(PYTHON) scripts/check_views.py --views $(HANDOFF_DIR) --openroad $(OPENROAD) --work $(CHECK_WORK)/views \
+		| tee $(CHECK_LOGS)/check_views.log
+
+test-check-views:
+	$(PYTHON) -m pytest -q -rs tests/cases/views
+
 # EARLY CHECKS
 check-scan-place: place
 	mkdir -p $(CHECK_LOGS)
