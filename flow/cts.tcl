@@ -33,12 +33,6 @@ foreach {pattern master_name} $clock_cells {
   }
 }
 
-# MUX PHASE BALANCE
-# Repair must neither resize nor buffer the balanced mux cells, since any
-# change to them or to the net between the root cells skews the phases of
-# PLL A. The root cells are protected from placement on.
-set_dont_touch [get_cells u_clock_control.u_core_mux.u_side_*.u_gate.u_icg]
-
 # RAM CLOCK PINS
 # The tree builder puts the RAMs on a macro tree of their own and clocks
 # them well before their flops. Their clock pins are taken off the tree
@@ -192,6 +186,14 @@ foreach net [list [[$block findBTerm clk_pll_a] getNet] [[$block findBTerm clk_p
   }
   repeat_net $net {*}[load_centre $net]
 }
+
+# MUX PHASE BALANCE
+# Repair must neither resize nor buffer the balanced mux cells, since any
+# change to them or to the net between the root cells skews the phases of
+# PLL A. The root cells are protected from placement on, and the side
+# gates once their port buffers are in.
+set_dont_touch [get_cells u_clock_control.u_core_mux.u_side_*.u_gate.u_icg]
+
 set root_net [[[$block findInst u_clock_control.u_core_mux.u_root.u_drive] findITerm Y] getNet]
 set trunk_net [repeat_net $root_net $centre_x $centre_y]
 puts "Clock repeaters: $repeaters, trunk ends on [$trunk_net getName]"
