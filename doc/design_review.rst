@@ -6,7 +6,12 @@ through it: area and pin counts against the floorplan, timing budgets across
 the boundaries and corners, the clock and power plans, and the design's own
 hazards. Every finding below was fixed in the plan before the RTL was written,
 and each has a testbench run or a flow run that covers it. The bench runs are
-the ``+test=`` runs of ``tb/nilgiri_xc_tb.sv``.
+the ``+test=`` runs of ``tb/nilgiri_xc_tb.sv``. The pair bench
+(``tb/nilgiri_xc_pair_tb.sv``) puts two copies of the block on one ring, and
+its ``member_clock`` run watches every member clock through a probe bound to
+the kit's clock gate cell. It is an extra bench of the sign-off
+configuration, which the coverage and mutant checks run on the RTL, and it
+does not count at a release.
 
 First review
 ------------
@@ -92,7 +97,10 @@ First review
      - high
      - The synchronized core reset forces every member gate on. A disable
        holds the member in reset before its gate closes.
-     - bench ``enable``, four-state reset simulation
+     - bench ``enable``, four-state reset simulation, pair bench
+       ``member_clock`` (a disabled member's clock does not toggle from 16
+       core cycles after the OK response, every member clock runs in a core
+       reset)
    * - DR-10
      - Gate, OR, test mux and member gate in series with a stock tree give
        435 to 480 ps of insertion against 350 ps.
@@ -155,7 +163,11 @@ it.
      - high
      - A static ``ring_node_id`` input on the north edge, tied off at chip
        level, compared with each request's destination.
-     - bench ``ring`` (two node addresses, requests for other nodes forwarded)
+     - bench ``ring`` (two node addresses, requests for other nodes
+       forwarded), pair bench ``ring`` (two copies one address bit apart on
+       one ring: each takes only its own requests, answers from its own
+       registers and forwards the other's requests and responses unchanged,
+       and one copy in core reset answers ERROR while the other answers OK)
    * - R2-3
      - Port budgets that leave out the core clock's insertion delay either
        fail at the PCS or need hold padding on 1,064 receive pins.
@@ -192,3 +204,25 @@ it.
        whole or dropped whole.
      - bench ``resets`` in modes A and B (ring reset swept across a write
        one core edge at a time)
+
+Mutant left alive
+-----------------
+
+The sign-off draw includes a mutant of ``xc_reg_member_enable`` that ends the
+reset hold of a member's enable sequence one edge early (``hold_count ==
+2'd2`` in place of ``2'd3``). It weakens the fix of DR-9, but no port or
+register can see it, so it stays a survivor:
+
+- On a disable the member is reset on three gated clock edges before its
+  gate closes, instead of four. The member reset is synchronous, so the first
+  of these edges already clears every member register that has a reset, and
+  the rest of the hold is hidden behind the reset, the closed gate and the
+  low ``tx_valid``.
+- On an enable the member leaves reset one core cycle earlier. The
+  specification bounds the start only from above (every pull sampled 16 or
+  more core cycles after the OK response is answered) and leaves earlier
+  pulls, and the first pair that the member takes, free. The bench accepts
+  any start within that bound.
+
+A test that pinned the hold to a number of cycles would write the RTL's own
+choice into the specification, which states none, so we have not added one.

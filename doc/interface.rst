@@ -479,12 +479,16 @@ Member enable
 
 Clearing ``MEMBER_CTRL.enable`` stops the member. Its ``tx_valid`` is low from
 the moment the write's OK response leaves the ring node, its queue is
-discarded, and its clock stops a few cycles later. Setting the bit again starts
-the member as after a core reset: empty queue, counters kept, hunting if it
-belongs to a group. Every pull sampled 16 or more core cycles after that
-write's OK response has left the ring node is answered. The member's
-registers, counters included, keep their values and stay accessible while it
-is disabled.
+discarded, and its clock stops a few cycles later. From 16 core cycles after
+that OK response on, the member's clock does not toggle until the bit is set
+again. ``scan_en`` and the core reset run the clock of every member, a
+disabled one included.
+
+Setting the bit again starts the member as after a core reset: empty queue,
+counters kept, hunting if it belongs to a group. Every pull sampled 16 or
+more core cycles after that write's OK response has left the ring node is
+answered. The member's registers, counters included, keep their values and
+stay accessible while it is disabled.
 
 Resets
 ------

@@ -66,6 +66,15 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 reason = "the asynchronous chip resets reach only reset synchronisers (xc_reset_sync), one in each clock domain and one in each side of the clock mux"
 
+# EXTRA BENCH
+# Two copies on one ring, and the member clock gates of both, which the pair
+# bench sees through a probe bound to the kit's clock gate cell. The coverage
+# and mutant checks run it on the RTL.
+[[extra_bench]]
+top = "nilgiri_xc_pair_tb"
+files = ["tb/nilgiri_xc_pair_tb.sv"]
+plusargs = ["+test=ring", "+test=member_clock"]
+
 # POWER
 [power]
 mode = "func_a"
