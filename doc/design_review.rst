@@ -11,7 +11,8 @@ the ``+test=`` runs of ``tb/nilgiri_xc_tb.sv``. The pair bench
 its ``member_clock`` run watches every member clock through a probe bound to
 the kit's clock gate cell. It is an extra bench of the sign-off
 configuration, which the coverage and mutant checks run on the RTL, and it
-does not count at a release.
+does not count at a release. Where the covering run does not pass yet, the row
+says so as open, with its figure and its item in ``signoff/pending``.
 
 First review
 ------------
@@ -80,7 +81,9 @@ First review
      - The mux is reset only by a chip reset. A reset of one domain leaves
        the core clock running.
      - bench ``resets`` (ring reset alone in mid-traffic, no lost block),
-       clock switch simulation
+       clock switch simulation. Open: on the routed R06 netlist the shortest
+       core phase is 418.8 ps at SS against 444 ps (``clock_switch`` in
+       ``signoff/pending``).
    * - DR-8
      - After a ring reset the core's acknowledge is still high, so the next
        write is reported done and never made. A short core reset lets a
@@ -109,14 +112,17 @@ First review
        the core path. Clock cells may be SLVT. The trunk runs on M6 and M7
        with an insertion budget by segment.
      - clock skew and insertion script on the first tree, both functional
-       modes, every corner
+       modes, every corner. Open: the routed R06 tree has 457.0 ps of
+       insertion at SS (``clock_tree`` in ``signoff/pending``).
    * - DR-11
      - Clocking the macros early for their 50 ps hold takes about 49 ps of
        the 80 ps skew target at SS.
      - high
      - Falling-edge registers in the RAM wrapper launch the macro inputs, and
        the macro clocks are balanced with the flops.
-     - sign-off hold at the macro pins, every corner, and the skew script
+     - sign-off hold at the macro pins, every corner, and the skew script.
+       R06 meets hold at the macro pins at every corner. Open: its skew is
+       144.9 ps at SS (``clock_tree`` in ``signoff/pending``).
    * - DR-12
      - An outline sized on plain flops is about 4 um narrower than the bands
        need.
@@ -176,7 +182,12 @@ it.
        (``at_mean_arrival``). The integration notes publish that latency per
        mode and corner as a requirement on the neighbours' clock trees.
      - sign-off ``clocks`` and ``sdc`` checks, ``doc/integration.rst``,
-       ``make port-latency`` (``doc/port_latency.rst``)
+       ``make port-latency`` (``doc/port_latency.rst``). The ``sdc`` check
+       passes on R06. Open: the core port registers spread over 51.0 ps at
+       SS against 44.4 ps in the ``clocks`` check, and over 78.6 ps in
+       ``make port-latency`` against the 30 ps that the integration notes
+       promise (``nilgiri_xc:clocks`` and ``port_latency`` in
+       ``signoff/pending``).
    * - R2-4
      - An edit ordered shortly before an overhead block finds no allowed
        idle on a member inside a long packet, and a healthy group loses
