@@ -186,7 +186,6 @@ foreach net [list [[$block findBTerm clk_pll_a] getNet] [[$block findBTerm clk_p
   }
   repeat_net $net {*}[load_centre $net]
 }
-
 # MUX PHASE BALANCE
 # Repair must neither resize nor buffer the balanced mux cells, since any
 # change to them or to the net between the root cells skews the phases of
