@@ -226,12 +226,15 @@ foreach net [$block getNets] {
     $net setSpecial
   }
 }
-# Nets that keep their wires are left alone in the router's first passes, so
-# it routes only the nets without wires. A new or resized cell can still take
-# the access point of a pin beside it on a net left routed, and the router
-# then stops (DRT-1231, seen on R05 at a scan enable pin next to a hold
-# buffer). The wires of that cell's nets are then taken out, and the router
-# runs again, at most three times.
+# Nets that keep their wires are left alone in the router's first pass,
+# which routes only the nets without wires. The later passes can rip up a
+# routed net beside a violation, and the router then stops when a
+# pin of that net has no access point in its window (DRT-1231, seen on R05
+# at a scan enable pin next to a hold buffer, and on R07's ECO at the D pin
+# of an unchanged flop in the third pass). The wires of that cell's nets are
+# then taken out and the whole route runs again, at most three times. Each
+# attempt costs as much as the first, since the router writes nothing back
+# when it stops.
 set route_start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
   set route_log $flow_dir/reports/8_eco_route_$attempt.log
@@ -244,7 +247,9 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt == 3 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $route_output -> pin_inst_name]} {
     error $message
   }
-  set pin_inst [$block findInst [string map {\\ {}} $pin_inst_name]]
+  # The router prints the name as the database keeps it, with its brackets
+  # escaped (R07 stopped here when the escapes were taken out).
+  set pin_inst [$block findInst $pin_inst_name]
   if {$pin_inst eq "NULL"} {
     error $message
   }
