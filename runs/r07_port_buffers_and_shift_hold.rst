@@ -146,12 +146,123 @@ the whole route (26,802 at 70%), so the router works over far more than the
 9,180 nets whose wires were taken out, and the stage costs about as much as
 the route stage itself.
 
+ECO route of the changed nets
+-----------------------------
+
+We read the stage's log and ran its steps again on a copy of R07's
+``7_route.odb`` at 4 threads, with the SPEF that the stage had extracted
+from the same database.
+
+**The 1,505 new cells.** Every new cell is a ``BUFx2_ASAP7_75t_R`` named
+``hold``, with both pins connected. Counted after each repair, the func_a
+hold repair adds 394 of them and the scan input repair 1,111, where the
+repairs print 14 and 29. OpenROAD's hold repair sets its buffer count back
+to zero each time it backs out a trial buffer that worsened setup or slew,
+which fits these figures, so RSZ-0032 and the ``Buffers`` column count only
+the buffers inserted since the last such trial. No filler, tap, tie or
+cloned gate is among the new cells, the 13 resized cells are counted apart,
+and no cell was removed.
+
+::
+
+    [INFO RSZ-0032] Inserted 14 hold buffers.
+    New cells after the func_a hold repair: 394
+    [INFO RSZ-0032] Inserted 29 hold buffers.
+    New cells after the scan hold repair: 1505
+    ECO cells: new BUFx2_ASAP7_75t_R hold 1505
+
+**Why the route covered the whole design.** The global router does not cause
+it. After ``global_route -end_incremental`` only 11 nets had lost their
+wires beyond the 9,180 that the stage took out itself, and the detailed
+router leaves every net that keeps its wires alone in its first pass. The
+stage took out too much. Besides the nets of the 1,518 new and resized
+cells, it released the nets of 4,406 cells within one micron of them in
+their rows, as a guard against DRT-1231. The repairs themselves change 5,303
+nets, most of them through the 1,505 hold buffers. The router still reads
+the guides of every net (1,243,232) and visits every window of the die in
+each pass, so even a small change costs a pass over the whole die.
+
+**The fix.** The stage now records each cell's master, place, orientation
+and the net on each pin before the repairs, and takes the wires out only of
+nets on a cell whose record changed. Unchanged cells are locked around
+``detailed_placement``, and the taps keep their own LOCKED status. The
+neighbour sweep is gone, and a DRT-1231 stop releases only the nets of the
+cell named.
+
+::
+
+    Cells in the routed database: logic 51313, sequential 26061, buffer 21611, inverter 2837, tie 28, tap 11743, macro 16, filler 1451888
+    ECO: 1505 new, 13 resized, 0 moved, 1435 reconnected, 0 removed cells, 5303 nets changed, 2384 of them with their wires taken out
+    [INFO GRT-0009] rerouting 1138 nets.
+    ECO: 5318 nets to route, 15 of them not changed by the ECO
+    [INFO DRT-0199]   Number of violations = 9779.
+    [INFO DRT-0199]   Number of violations = 642.
+    [ERROR DRT-1231] Pin u_egress.g_member\[5\].u_member.low\[0\]$_DFF_P_/D does not have access point
+
+The reconnected cells are 558 scan flops and 754 earlier hold buffers whose
+pins moved to the new buffers' nets, 105 logic cells and 18 other buffers.
+Of the 5,303 changed nets, 1,505 are new and 1,414 had already lost their
+wires during the repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stage of R07
+     - Stage of this change
+   * - Nets released besides the changed ones
+     - 4,406 neighbour cells
+     - none
+   * - Nets without wires before the detailed route
+     - 9,191
+     - 5,318
+   * - Pin access
+     - 4 min 43 s at 10 threads
+     - 13 min 21 s at 4 threads
+   * - First pass
+     - 19,036 violations, 13 min at 10 threads
+     - 9,779 violations, 27 min at 4 threads
+   * - Second pass
+     - not reached
+     - 642 violations, 26 min
+   * - Third pass
+     - not reached
+     - stopped on DRT-1231 after 60%, at 359 violations
+   * - Router's peak memory
+     - 25.9 GB
+     - 24.2 GB
+   * - Setup / hold before the ECO (ps)
+     - -55.84 / -22.53
+     - -55.84 / -22.53
+   * - Setup / hold after the func_a repair (ps)
+     - +0.22 / +10.06
+     - +0.22 / +10.06
+
+The first pass of the whole route ended with 49,782 violations (35 min at 6
+threads), so the figure given above for it was read at 70% and is too low.
+The ECO's first pass now ends with a fifth of that, not with hundreds.
+Counted per released net, both ECO runs leave about two violations, so the
+count follows the size of the change, and 1,505 hold buffers are not a small
+change.
+
+The route stopped in its third pass, 82 min into the stage, on the D pin of
+a flop that the ECO did not touch (its row neighbours and its nets are
+unchanged). The stage was meant to release that cell's nets and route again,
+but it looked the cell up with the escapes taken out of the name, found
+nothing and stopped. The database keeps the escapes, and the lookup now uses
+the name as printed. That retry has not run, and each retry costs a whole
+detailed route, because the router writes nothing back when it stops.
+
 What was not run
 ----------------
 
-No sign-off run has judged R07, and the own checks (``make -k checks``)
-have not run on it. The figures above are the flow's own timer on
-estimated wires after global routing and on extracted wires after detailed
-routing. The shift hold repair has not been judged by the sign-off timer.
-The tree of this run is the one of ``runs/tree_study.rst`` before its
-second round, which came later and is not in this layout.
+The ECO stage has not yet run to its end. ``8_eco.odb``, its fillers, its
+extracted timing and the final GDS after the ECO do not exist, and the slack
+after the ECO route is not known. The scan input hold after the repair (-7.9
+ps in func_a) is still negative. No sign-off run has judged R07, and the own
+checks (``make -k checks``) have not run on it. The figures above are the
+flow's own timer on estimated wires after global routing and on extracted
+wires after detailed routing. The shift hold repair has not been judged by
+the sign-off timer. The tree of this run is the one of
+``runs/tree_study.rst`` before its second round, which came later and is not
+in this layout.
