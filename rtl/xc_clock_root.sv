@@ -12,17 +12,19 @@ module xc_clock_root (
     // output edge passes exactly one series PMOS pull-up and the rise and
     // fall delays of PLL A cancel at every corner. The flow must neither
     // resize nor buffer these cells.
+    // PLL A enters the NOR3 on pin C and leaves the NOR2 from pin A, the
+    // pins that the balance was timed on.
     NOR3x2_ASAP7_75t_L u_join (
         .Y (joined_n),
-        .A (clk_a),
-        .B (clk_b),
-        .C (clk_c)
+        .A (clk_b),
+        .B (clk_c),
+        .C (clk_a)
     );
 
     NOR2x2_ASAP7_75t_SL u_drive (
         .Y (clk_out),
-        .A (1'b0),
-        .B (joined_n)
+        .A (joined_n),
+        .B (1'b0)
     );
 
 endmodule
