@@ -16,7 +16,7 @@ check_constraints
 # the port buffer and the mux root, so that PLL A keeps equal phases at the
 # mux output. The root cells come from the RTL.
 set clock_cells {
-  u_clock_control.u_core_mux.u_side_*.u_gate.u_icg ICGx5p33DC_ASAP7_75t_L
+  u_clock_control.u_core_mux.u_side_*.u_gate.u_icg ICGx6p67DC_ASAP7_75t_SL
   u_clock_control.u_core_mux.u_scan_gate.u_icg     ICGx2_ASAP7_75t_SL
   u_clock_control.g_member*.u_gate.u_icg           ICGx8DC_ASAP7_75t_SL
   u_clock_control.u_ring_mux.u_mux                 AO22x2_ASAP7_75t_SL

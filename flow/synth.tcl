@@ -32,7 +32,7 @@ foreach macro [dict get $design macros] {
 }
 read_liberty -lib {*}$logic_libs {*}$seq_libs {*}$macro_libs
 
-# The root of the core clock mux instantiates an SLVT cell. The SLVT
+# The root of the core clock mux instantiates SLVT cells. The SLVT
 # library is read for its cell definitions alone, and ABC never maps to it.
 set root_libs [list $lib_dir/asap7sc7p5t_SIMPLE_SLVT_${corner}_nldm_211120.lib.gz]
 read_liberty -lib {*}$root_libs

@@ -14,7 +14,7 @@ module xc_clock_root (
     // resize nor buffer these cells.
     // PLL A enters the NOR3 on pin C and leaves the NOR2 from pin A, the
     // pins that the balance was timed on.
-    NOR3x2_ASAP7_75t_L u_join (
+    NOR3x1_ASAP7_75t_SL u_join (
         .Y (joined_n),
         .A (clk_b),
         .B (clk_c),
