@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Switch the core clock from PLL A to PLL B and back on a netlist, and time every phase at its root."""
+"""Switch the core clock from PLL A to PLL B and back on a netlist, and time every phase at the mux output."""
 
 import argparse
 import concurrent.futures
@@ -21,7 +21,9 @@ PERIOD_B = 1600.0
 MIN_PHASE = 444.0
 SWITCH_LIMIT = 8 * PERIOD_B
 START_LIMIT = 8 * PERIOD_A
-OFFSETS = [0.0, 111.0, 222.0, 333.0, 444.0, 555.0, 666.0, 777.0, 1234.5]
+OFFSETS = [0.0, 200.0, 400.0, 600.0, 800.0, 1000.0, 1200.0, 1400.0, 1234.5]
+MIN_OFFSETS = 8
+ROOT_INPUTS = ("gated_a", "gated_b", "gated_scan")
 INSTANCE_LINE = re.compile(r"^(\s*)([A-Za-z_]\w*)(\s+)(\\\S+\s|[A-Za-z_][\w$]*)(\s*\()", re.MULTILINE)
 INSTANCE_BLOCK = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*?)\);\s*$", re.MULTILINE | re.DOTALL)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
@@ -208,8 +210,47 @@ def convert_sdf(source, target, names, masters, allowed, ports):
     return len(paths), len(wires), left_out
 
 
+def mux_root(text):
+    """The mux output pin, where the core clock is defined, and the pins that take the three gated clocks.
+
+    The root is every cell under ROOT_INSTANCE. Its output is the one cell
+    output that no root cell reads, and its inputs are the pins on the
+    nets of the three gated clocks.
+    """
+    cells = {}
+    for match in INSTANCE_BLOCK.finditer(text):
+        name = match.group(2).strip().lstrip("\\")
+        if match.group(1) not in sim_cells.KEYWORDS and name.startswith(ROOT_INSTANCE):
+            cells[name] = {pin: net.strip() for pin, net in CONNECTION.findall(match.group(3))}
+    if not cells:
+        raise InputError("no cell under %s" % ROOT_INSTANCE)
+    read = {net for pins in cells.values() for pin, net in pins.items() if pin != "Y"}
+    outputs = [(name, "Y") for name, pins in cells.items() if "Y" in pins and pins["Y"] not in read]
+    if len(outputs) != 1:
+        raise InputError("expected one output of the cells under %s, found %s" % (ROOT_INSTANCE, outputs or "none"))
+    inputs = []
+    for clock in ROOT_INPUTS:
+        found = [(name, pin) for name, pins in cells.items() for pin, net in pins.items()
+                 if pin != "Y" and net.lstrip("\\").split(".")[-1] == clock]
+        if len(found) != 1:
+            raise InputError("expected one root pin on %s, found %s" % (clock, found or "none"))
+        inputs.append(found[0])
+    return outputs[0], inputs
+
+
+def check_offsets(offsets):
+    """At least MIN_OFFSETS offsets, with no gap wider than a quarter of the PLL B period."""
+    phases = sorted({round(offset % PERIOD_B, 3) for offset in offsets})
+    if len(phases) < MIN_OFFSETS:
+        raise InputError("%d distinct PLL B offsets, at least %d are needed" % (len(phases), MIN_OFFSETS))
+    gaps = [second - first for first, second in zip(phases, phases[1:])] + [phases[0] + PERIOD_B - phases[-1]]
+    if max(gaps) > PERIOD_B / 4:
+        raise InputError("the PLL B offsets leave a gap of %.1f ps, more than a quarter of %.0f ps"
+                         % (max(gaps), PERIOD_B))
+
+
 def analyse(output, offset):
-    """Phases at the root, and the time each select change takes to reach it."""
+    """Phases at the mux output, and the time each select change takes to reach it."""
     released = re.search(r"^RESET ([\d.]+) released$", output, re.MULTILINE)
     if not released or not re.search(r"^DONE ", output, re.MULTILINE):
         raise InputError("the run at offset %.1f ps did not finish" % offset)
@@ -222,10 +263,10 @@ def analyse(output, offset):
     edges = [edge for edge in edges if edge[0] > release]
     unknown = [edge for edge in edges if edge[1] not in "01"]
     if unknown:
-        failures.append("offset %.1f: root unknown at %.1f ps" % (offset, unknown[0][0]))
+        failures.append("offset %.1f: mux output unknown at %.1f ps" % (offset, unknown[0][0]))
     rises = [edge for edge in edges if edge[1] == "1"]
     if len(rises) < 10:
-        raise InputError("offset %.1f: only %d rising edges at the root after reset" % (offset, len(rises)))
+        raise InputError("offset %.1f: only %d rising edges at the mux output after reset" % (offset, len(rises)))
 
     # PHASES
     shortest = {"1": (float("inf"), 0.0), "0": (float("inf"), 0.0)}
@@ -267,7 +308,7 @@ def analyse(output, offset):
         later = [edge[0] for edge in rises if edge[0] > done][:5]
         period = PERIOD_B if source == "b" else PERIOD_A
         if len(later) < 5 or any(abs((second - first) - period) > 0.01 * period for first, second in zip(later, later[1:])):
-            failures.append("offset %.1f: after %s at %.1f ps the root does not run at %.1f ps" % (offset, name, when, period))
+            failures.append("offset %.1f: after %s at %.1f ps the mux output does not run at %.1f ps" % (offset, name, when, period))
     for name in ("A to B", "B to A"):
         if name not in [switch for switch, _ in switches]:
             failures.append("offset %.1f: no switch %s was made" % (offset, name))
@@ -313,20 +354,17 @@ def main():
         netlist_source = check_tools.require_file(args.netlist, "netlist")
     original = check_tools.require_file(netlist_source, "netlist").read_text()
     instances = sim_cells.netlist_instances(original)
-    roots = [name for name in instances if name.startswith(ROOT_INSTANCE)]
-    if len(roots) != 1 or not instances[roots[0]].startswith("OR3"):
-        raise InputError("expected one OR3 cell under %s, found %s" % (ROOT_INSTANCE, roots or "none"))
+    output, inputs = mux_root(original)
     if args.whole_netlist:
         simulated, cone = original, set(instances)
     else:
-        simulated, cone = root_cone(original, roots[0])
+        simulated, cone = root_cone(original, output[0])
     print("%d of %d cells simulated" % (len(cone), len(instances)))
     text, names = rename_instances(simulated)
     netlist = work / "netlist.v"
     netlist.write_text(text)
-    root = names[roots[0]]
-    (work / "clock_root.vh").write_text("".join("`define ROOT_%s dut.%s.%s\n" % (macro, root, pin)
-                                                for macro, pin in (("OUT", "Y"), ("A", "A"), ("B", "B"), ("C", "C"))))
+    (work / "clock_root.vh").write_text("".join("`define ROOT_%s dut.%s.%s\n" % (macro, names[cell], pin)
+                                                for macro, (cell, pin) in zip(("OUT", "A", "B", "C"), [output] + inputs)))
 
     # MODELS AND BUILD
     masters = sim_cells.netlist_masters(simulated)
@@ -348,6 +386,7 @@ def main():
 
     # RUNS
     offsets = [float(value) for value in args.offsets.split(",")]
+    check_offsets(offsets)
 
     def one_run(offset):
         output = check_tools.run(["vvp", "-n", work / "switch.vvp", "+offset_ps=%g" % offset],
@@ -361,7 +400,7 @@ def main():
 
     # REPORT
     failures = []
-    print("root %s (%s), %s" % (roots[0], instances[roots[0]], delays))
+    print("mux output %s/%s (%s), %s" % (output[0], output[1], instances[output[0]], delays))
     print("%10s %10s %10s %10s %12s %12s %9s" % ("offset ps", "high ps", "low ps", "start ps", "A to B ps",
                                                   "B to A ps", "switches"))
     for offset, (figures, found) in zip(offsets, results):

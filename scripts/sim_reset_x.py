@@ -38,7 +38,14 @@ def rtl_build(design_file, work):
         raise InputError("%s names top %s, the testbench drives nilgiri_xc" % (design_path, design.get("top")))
 
     # The kit's own UDP models keep X on the wrapper cells as the kit intends.
+    # The kit models RVT cells alone, so the few LVT and SLVT cells that the
+    # RTL instantiates get models written from their Liberty.
     libraries = sim_cells.write_kit_library(work / "kit")
+    other_vt = set()
+    for path in files:
+        other_vt |= set(re.findall(r"\b\w+_ASAP7_75t_(?:L|SL)\b", path.read_text()))
+    if other_vt:
+        libraries.append(sim_cells.write_models(work / "kit" / "other_vt.v", other_vt))
     for macro in macros:
         model = work / "kit" / (macro + ".v")
         model.write_text(sim_cells.macro_model(macro))

@@ -1,4 +1,4 @@
-// Core clock switches between PLL A and PLL B on a netlist, logged at the clock root.
+// Core clock switches between PLL A and PLL B on a netlist, logged at the mux output.
 `timescale 1ps/1fs
 `include "clock_root.vh"
 
@@ -70,7 +70,7 @@ module clock_switch_tb;
   initial forever #(PERIOD_RING / 2) clk_ring = ~clk_ring;
 
   // LOG
-  // Every change at the root is logged with the three gated clocks that
+  // Every change at the mux output is logged with the three gated clocks that
   // feed it, so the source of each phase can be told afterwards.
   always @(`ROOT_OUT)
     $display("EDGE %0.3f %b %b %b %b", $realtime, `ROOT_OUT, `ROOT_A, `ROOT_B, `ROOT_C);

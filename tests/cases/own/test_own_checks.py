@@ -80,12 +80,12 @@ def test_clock_switch_reads_an_sdf(tmp_path):
     code, output = run_script("sim_clock_switch.py", "--netlist", CASES / "switch" / "handshake_mux.v",
                               "--sdf", CASES / "switch" / "handshake_mux.sdf", "--work", tmp_path)
     assert code == 0, output
-    assert "44 cell paths and 1 wire delays annotated" in output
+    assert "46 cell paths and 1 wire delays annotated" in output
 
 
 def test_clock_switch_fails_on_an_sdf_without_the_root(tmp_path):
     cells = (CASES / "switch" / "handshake_mux.sdf").read_text().split("\n (CELL\n")
-    kept = [cell for cell in cells if "OR3x2_ASAP7_75t_R" not in cell]
+    kept = [cell for cell in cells if "NOR2x2_ASAP7_75t_SL" not in cell]
     assert len(kept) == len(cells) - 1
     (tmp_path / "short.sdf").write_text("\n (CELL\n".join(kept) + ("" if kept[-1].endswith(")\n") else ")\n"))
     code, output = run_script("sim_clock_switch.py", "--netlist", CASES / "switch" / "handshake_mux.v",
@@ -98,7 +98,7 @@ def test_clock_switch_fails_on_a_slow_falling_wire(tmp_path):
     # A wire that delays only the falling edge into the root stretches the
     # high phase and cuts the low phase of PLL A below the limit.
     wire = ("    (INTERCONNECT u_clock_control\\.u_core_mux\\.u_side_a\\.u_gate\\.u_icg/GCLK "
-            "u_clock_control\\.u_core_mux\\.u_root\\.u_or/A (0.000::0.000) (40.000::40.000))\n")
+            "u_clock_control\\.u_core_mux\\.u_root\\.u_join/A (0.000::0.000) (40.000::40.000))\n")
     text = (CASES / "switch" / "handshake_mux.sdf").read_text()
     anchor = "    (INTERCONNECT clk_pll_a"
     assert anchor in text
@@ -124,6 +124,43 @@ def test_clock_switch_keeps_the_rise_of_a_conditional_fall_arc(tmp_path):
                               "--sdf", tmp_path / "conditional.sdf", "--work", tmp_path)
     assert code == 1, output
     assert "low phase of" in output
+
+
+def test_clock_switch_fails_on_the_or3_root(tmp_path):
+    # The OR3 root that the mux had before, with its rise and fall delays on
+    # the R04 tree at SS: its output falls 25.4 ps later than it rises, which
+    # cuts every low phase of PLL A below the limit.
+    netlist = (CASES / "switch" / "handshake_mux.v").read_text()
+    start = netlist.index(" NOR3x2_ASAP7_75t_L")
+    end = netlist.index(".Y(clk_core));\n", start) + len(".Y(clk_core));\n")
+    root = (" OR3x4_ASAP7_75t_SL \\u_clock_control.u_core_mux.u_root.u_or  (.A(gated_a),\n"
+            "    .B(gated_b),\n    .C(gated_scan),\n    .Y(clk_core));\n")
+    (tmp_path / "or3_root.v").write_text(netlist[:start] + root + netlist[end:])
+    delays = (CASES / "switch" / "handshake_mux.sdf").read_text()
+    start = delays.index(" (CELL\n  (CELLTYPE \"NOR3x2_ASAP7_75t_L\")")
+    end = delays.rindex(")")
+    arcs = "".join("    (IOPATH %s Y (32.250::32.250) (57.650::57.650))\n" % pin for pin in "ABC")
+    cell = (' (CELL\n  (CELLTYPE "OR3x4_ASAP7_75t_SL")\n  (INSTANCE u_clock_control\\.u_core_mux\\.u_root\\.u_or)\n'
+            "  (DELAY\n   (ABSOLUTE\n" + arcs + "   )\n  )\n )\n")
+    (tmp_path / "or3_root.sdf").write_text(delays[:start] + cell + delays[end:])
+    code, output = run_script("sim_clock_switch.py", "--netlist", tmp_path / "or3_root.v",
+                              "--sdf", tmp_path / "or3_root.sdf", "--work", tmp_path)
+    assert code == 1, output
+    assert "(OR3x4_ASAP7_75t_SL), SDF" in output
+    assert "low phase of 41" in output
+    assert "high phase" not in output
+
+
+def test_clock_switch_needs_offsets_over_the_pll_b_period(tmp_path):
+    netlist = CASES / "switch" / "handshake_mux.v"
+    code, output = run_script("sim_clock_switch.py", "--netlist", netlist, "--offsets", "0,400,800,1200",
+                              "--work", tmp_path / "few")
+    assert code == 2, output
+    assert "4 distinct PLL B offsets, at least 8 are needed" in output
+    code, output = run_script("sim_clock_switch.py", "--netlist", netlist, "--offsets", "0,100,200,300,400,500,600,700",
+                              "--work", tmp_path / "gap")
+    assert code == 2, output
+    assert "gap of 900.0 ps" in output
 
 
 def test_clock_switch_fails_on_a_plain_select(tmp_path):

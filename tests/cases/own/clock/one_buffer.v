@@ -10,6 +10,7 @@ module nilgiri_xc (clk_pll_a, clk_pll_b, clk_sel, d, q);
  wire gated_a;
  wire gated_b;
  wire zero;
+ wire joined_n;
  wire clk_core;
  wire clk_leaf;
  wire q0_n;
@@ -26,9 +27,12 @@ module nilgiri_xc (clk_pll_a, clk_pll_b, clk_sel, d, q);
     .B(clk_sel),
     .Y(gated_b));
  TIELOx1_ASAP7_75t_R u_tie (.L(zero));
- OR3x2_ASAP7_75t_R \u_clock_control.u_core_mux.u_root.u_or  (.A(gated_a),
+ NOR3x2_ASAP7_75t_R \u_clock_control.u_core_mux.u_root.u_join  (.A(gated_a),
     .B(gated_b),
     .C(zero),
+    .Y(joined_n));
+ NOR2x2_ASAP7_75t_R \u_clock_control.u_core_mux.u_root.u_drive  (.A(zero),
+    .B(joined_n),
     .Y(clk_core));
  BUFx4_ASAP7_75t_R u_clock_buffer (.A(clk_core),
     .Y(clk_leaf));

@@ -29,6 +29,7 @@ module nilgiri_xc (clk_pll_a, clk_pll_b, clk_ring, clk_scan, clk_sel, ring_in_va
  wire select_a;
  wire test_mode_n;
  wire gated_scan;
+ wire joined_n;
  wire reset_meta_n_a;
  wire reset_n_a;
  wire other_n_a;
@@ -121,9 +122,12 @@ module nilgiri_xc (clk_pll_a, clk_pll_b, clk_ring, clk_scan, clk_sel, ring_in_va
     .ENA(test_mode),
     .SE(1'b0),
     .GCLK(gated_scan));
- OR3x2_ASAP7_75t_R \u_clock_control.u_core_mux.u_root.u_or  (.A(gated_a),
+ NOR3x2_ASAP7_75t_L \u_clock_control.u_core_mux.u_root.u_join  (.A(gated_a),
     .B(gated_b),
     .C(gated_scan),
+    .Y(joined_n));
+ NOR2x2_ASAP7_75t_SL \u_clock_control.u_core_mux.u_root.u_drive  (.A(1'b0),
+    .B(joined_n),
     .Y(clk_core));
 
  assign scan_out = 16'h0000;

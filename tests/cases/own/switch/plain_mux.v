@@ -28,7 +28,8 @@ module nilgiri_xc (clk_pll_a, clk_pll_b, clk_ring, clk_scan, clk_sel, ring_in_va
  wire select_a;
  wire \u_clock_control.u_core_mux.gated_a ;
  wire \u_clock_control.u_core_mux.gated_b ;
- wire zero;
+ wire \u_clock_control.u_core_mux.gated_scan ;
+ wire \u_clock_control.u_core_mux.u_root.joined_n ;
 
  INVx1_ASAP7_75t_R \u_clock_control.u_core_mux.u_select_inv  (.A(clk_sel),
     .Y(select_a));
@@ -38,10 +39,13 @@ module nilgiri_xc (clk_pll_a, clk_pll_b, clk_ring, clk_scan, clk_sel, ring_in_va
  AND2x2_ASAP7_75t_R \u_clock_control.u_core_mux.u_gate_b  (.A(clk_pll_b),
     .B(clk_sel),
     .Y(\u_clock_control.u_core_mux.gated_b ));
- TIELOx1_ASAP7_75t_R \u_clock_control.u_core_mux.u_tie  (.L(zero));
- OR3x2_ASAP7_75t_R \u_clock_control.u_core_mux.u_root.u_or  (.A(\u_clock_control.u_core_mux.gated_a ),
+ TIELOx1_ASAP7_75t_R \u_clock_control.u_core_mux.u_tie  (.L(\u_clock_control.u_core_mux.gated_scan ));
+ NOR3x2_ASAP7_75t_L \u_clock_control.u_core_mux.u_root.u_join  (.A(\u_clock_control.u_core_mux.gated_a ),
     .B(\u_clock_control.u_core_mux.gated_b ),
-    .C(zero),
+    .C(\u_clock_control.u_core_mux.gated_scan ),
+    .Y(\u_clock_control.u_core_mux.u_root.joined_n ));
+ NOR2x2_ASAP7_75t_SL \u_clock_control.u_core_mux.u_root.u_drive  (.A(1'b0),
+    .B(\u_clock_control.u_core_mux.u_root.joined_n ),
     .Y(clk_core));
 
  assign scan_out = 16'h0000;
