@@ -1,113 +1,193 @@
 Core clock phase through the glitch-free mux
 ============================================
 
-In ``func_a`` the core clock leaves the mux as PLL A passed through two
-cells, the side A clock gate (``u_side_a.u_gate.u_icg``) and the root OR3
-(``u_root.u_or``). Every non-inverting cell widens the high phase by its fall
-delay less its rise delay, and the low phase loses the same amount. At
-1.125 GHz each phase is 444.44 ps and the clock switch check asks for at least
-444 ps at the root, so the path may lose at most 0.44 ps of either phase.
-PLL B at 625 MHz has 800 ps phases and is not at risk.
+In ``func_a`` the core clock leaves the mux as PLL A passed through four
+cells: the PLL A port buffer (``clock_port_buffer_clk_pll_a``, placed by the
+tree stage), the side A clock gate (``u_side_a.u_gate.u_icg``) and the two
+root cells of ``xc_clock_root`` (``u_root.u_join`` and ``u_root.u_drive``).
+The generated clock ``core`` is defined at the output of ``u_root.u_drive``,
+and that is where its phases are measured. At 1.125 GHz each phase is
+444.44 ps and the clock switch check asks for at least 444 ps, so the path
+from the PLL A pin to the mux output may move the edges apart by at most
+0.44 ps. PLL B at 625 MHz has 800 ps phases and is not at risk. The duty
+distortion of the tree below the mux output is judged by the pulse-width
+checks at every sink, not by this figure.
 
-Cause
------
+Root cells
+----------
 
-The kit's OR3 is a NOR3 driving an inverter. The three series PMOS make the
-NOR3 rise slowly, so the OR3 output falls about 25 ps later than it rises at
-SS. We read the arcs of the mux path on the R04 tree (``6_cts.odb``,
-placement parasitics, no derate, ``ICGx2`` and ``OR3x4`` in SLVT):
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Pins
+   * - ``u_side_a.u_gate.u_icg``, ``u_side_b.u_gate.u_icg``
+     - ``ICGx6p67DC_ASAP7_75t_SL``
+     - set by the tree stage's swap table
+   * - ``u_root.u_join``
+     - ``NOR3x1_ASAP7_75t_SL``
+     - ``gated_b`` on A, ``gated_scan`` on B, ``gated_a`` on C
+   * - ``u_root.u_drive``
+     - ``NOR2x2_ASAP7_75t_SL``
+     - ``joined_n`` on A, B tied low
+
+The kit's OR3, which was the root up to run R07, is a NOR3 driving an
+inverter. Only its falling output edge passes the three series PMOS of the
+NOR3, so it fell about 25 ps later than it rose and cut the PLL A low phase to
+418.8 / 427.0 / 431.1 ps at SS / TT / FF on the routed R06 database. In the
+new root the NOR3 pulls up for a falling output and the NOR2 pulls up for a
+rising one. Each output edge therefore passes exactly one slow series PMOS
+transition, and the two shift together from corner to corner, which the
+balance AND4 tried before (on the R04 tree) did not do.
+
+The remaining imbalance of the four cells and of the pin's drive is cancelled
+by the choice of sizes, threshold voltages and pins. The root cells carry
+``set_dont_touch`` from placement on, with the net between them, and the side
+gates from the tree stage's swap on, so that no repair resizes or buffers
+them.
+
+Phase balance
+-------------
+
+The high phase gain is the falling edge's delay less the rising edge's, from
+the PLL A pin to the mux output. The figures below are OpenSTA on the R07
+routed database (``7_route.odb``) copied and edited by odb to the new cells,
+legalized by the detailed placer (1.4 um of total displacement), with the
+routed R07 SPEF whose root pins were renamed to the new cells, and without
+derates. The root drives the trunk's first repeater (``clock_repeater_1``)
+through 102 um of routed wire (10.1 fF).
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - gate rise / fall (ps)
-     - OR3 rise / fall (ps)
-     - high phase gain, STA (ps)
-     - low phase, simulated (ps)
+     - pin drive (ps)
+     - port buffer to mux output (ps)
+     - total gain (ps)
+     - gate clock pin to mux output, rising (ps)
    * - SS
-     - 16.34 / 18.75
-     - 32.25 / 57.65
-     - +27.8
-     - 419.0
+     - -1.11
+     - +1.11
+     - +0.01
+     - 57.1
    * - TT
-     - 11.61 / 13.19
-     - 22.12 / 39.33
-     - +18.8
-     - 427.2
+     - -0.78
+     - +0.49
+     - -0.28
+     - 40.3
    * - FF
-     - 9.06 / 10.09
-     - 16.58 / 29.79
-     - +14.2
-     - 431.2
+     - -0.25
+     - +0.26
+     - +0.02
+     - 31.0
 
-No OR3 of the kit keeps its rise and fall within 0.4 ps: the three sizes in
-the three threshold voltages lose 10 to 44 ps of the low phase at SS. The
-clock gates shift the phase by at most 5 ps. ``AND3``, ``AND4`` and ``AND5``
-rise 5 to 25 ps later than they fall, the opposite sign, and a pair of
-inverting stages cancels only its own shift.
+The pin drive is the constraints' driving cell on ``clk_pll_a``
+(``BUFx2_ASAP7_75t_R``). The timer writes its delay into the SDF as the wire
+from the pin to the port buffer, so the switch simulation sees it and the
+balance must include it. With the OR3x4 SLVT root and ICGx2 SLVT gates the
+same path gains +27.72 / +17.79 / +13.11 ps and takes 37.9 ps from the gate
+clock pin to the root at SS. The new root costs about 19 ps of insertion at
+SS, within the mux segment's 60 ps but on top of the tree's own excess.
 
-Balance cell
-------------
+Search
+------
 
-We searched every ICG size and threshold voltage for the side A gate, an
-``AND3``, ``AND4`` or ``AND5`` balance cell between the gate and the OR3 (its
-other inputs held high) in every size, threshold voltage and clock pin, and
-the OR3 cell, with OpenSTA at the three corners. The best set is an
-``ICGx4_ASAP7_75t_R`` gate, an ``AND4x1_ASAP7_75t_SL`` with the clock on pin
-C, and an ``OR3x2_ASAP7_75t_SL`` root. Applied to a copy of the R04 database
-by an odb edit, legalized, and simulated with an OpenSTA SDF per corner:
+We timed every combination of the following with OpenSTA at SS, TT and FF,
+with the port buffer (``BUFx12f_ASAP7_75t_SL``) and the four side flops on
+its output as on R07:
+
+- the side gate: ten ICG sizes in RVT, LVT and SLVT
+- the NOR3: ``NOR3x1`` and ``NOR3x2`` in three threshold voltages, with PLL A
+  on each of its pins
+- the inverting stage: ``NOR2x1``, ``NOR2x1p5``, ``NOR2x2`` and ``NOR2xp67``
+  with the clock on either pin, or ``NOR3x1`` and ``NOR3x2`` with the clock on
+  any pin and the others tied low, each in three threshold voltages
+
+That is 22,680 sets. The 417 sets within 1.5 ps at every corner and within
+70 ps of insertion were timed again with the routed R07 trunk net as the root
+load, first with the NOR3's other inputs tied low and then with the PLL B
+gate and the scan gate on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate, NOR3 (PLL A pin), inverting stage (clock pin)
+     - model
+     - SS / TT / FF gain (ps)
+     - result
+   * - ``ICGx6p67DC`` SL, ``NOR3x2`` L (A), ``NOR2x2`` SL (B)
+     - other NOR3 inputs tied low
+     - -0.08 / +0.06 / +0.03
+     - -2.20 ps at SS on the edited database
+   * - ``ICGx5p33DC`` L, ``NOR3x2`` L (C), ``NOR2x2`` SL (A)
+     - edited database, from the port buffer
+     - +0.10 / +0.26 / +0.30
+     - high phase 443.4 / 443.9 / 444.5 ps simulated
+   * - ``ICGx6p67DC`` SL, ``NOR3x1`` SL (C), ``NOR2x2`` SL (A)
+     - edited database, from the port buffer
+     - +1.11 / +0.49 / +0.26
+     - chosen, passes the switch check
+
+Two effects moved the result away from the first search and decided the
+choice:
+
+- The timer merges the slews of all three NOR3 inputs at its output, so the
+  PLL B and scan gates on the other pins slow the inverting stage's rising
+  edge by about 2 ps at SS. The search must drive those pins as the design
+  does.
+- The pin drive of the constraints is part of the simulated path, so the
+  block must gain 1.11 / 0.78 / 0.25 ps to cancel it.
+
+The gain depends on the root load. On the first set above, a 20% change of
+the trunk's routed capacitance and resistance moved the SS gain by about
+0.6 ps and the FF gain by 0.05 ps, and 0.05 to 0.5 fF on the net between the
+root cells moved it by 0.4 ps at SS. The margin at TT is 0.16 ps. The balance
+must be checked again on every rebuilt trunk, and the gate size is the first
+trim if it moves.
+
+Clock switch on the edited database
+-----------------------------------
+
+``scripts/sim_clock_switch.py`` ran on the netlist of the edited R07 database
+with an SDF per corner, written by OpenSTA from the renamed R07 SPEF with the
+``func_a`` constraints and the select, test mode and scan enable case analysis
+taken off. Nine PLL B offsets spread over the 1,600 ps period were run, each
+with three round trips from PLL A to PLL B and back.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - high phase gain, STA (ps)
-     - high / low phase, simulated (ps)
+     - shortest high / low phase (ps)
+     - longest switch (ns)
    * - SS
-     - +0.05
-     - 444.3 / 444.6
+     - 444.4 / 444.4
+     - 6.68
    * - TT
-     - +0.61
-     - 444.9 / 444.0
+     - 444.2 / 444.7
+     - 6.66
    * - FF
-     - +0.60
-     - 444.9 / 443.9
+     - 444.5 / 444.4
+     - 6.65
 
-It passes at SS and misses by 0.02 and 0.05 ps at TT and FF. The OR3's loss
-shrinks from SS to FF by a different factor than the AND4's gain, and no
-single balance cell left less than 0.6 ps of gain at its worst corner. A
-second, smaller trim stage could close the rest and was not searched.
-
-The cost is insertion. From the gate input to the root the path grows from
-48.6 to 109.0 ps at SS against the mux segment's 60 ps budget, and the root
-slew from 54 / 57 ps to 99 / 82 ps. ``OR3x2`` is also more sensitive to its
-load than ``OR3x4``: a 20% change of the root load moves the phase by about
-1 ps instead of 0.2 ps, so the balance must be checked again on every routed
-trunk.
-
-Because the tree already misses its 350 ps insertion limit by about 76 ps,
-the balance cell is not in the RTL yet. It goes in together with the tree
-rework that recovers insertion, and the switch check then judges it on the
-routed database.
+Every switch finished within the 12.8 ns of eight PLL B cycles. These figures
+are estimates: the database was edited, not rebuilt, so the new cells sit
+within 2 um of the old OR3 and keep its routed wires, and the net
+between the root cells takes 0.15 fF instead of an extracted value.
 
 Pulse width
 -----------
 
 Only the clock gates and the flops of the PLL sides carry
-``min_pulse_width`` arcs, at most 61 ps (``ICGx4`` RVT, low phase, SS) and
-63 ps (``DFFASRHQNx1``, SS) against phases of about 444 ps. ``OR3`` and
-``AND4`` have none.
+``min_pulse_width`` arcs. The NOR3 and NOR2 of the root have none.
 
 What was run
 ------------
 
-The cell delays, the search and the load sensitivity are Liberty arithmetic
-and OpenSTA on the mux cells. The phases come from
-``scripts/sim_clock_switch.py`` at all nine offsets and three corners, on
-placement parasitics, read before the check kept a conditional arc's
-missing rise open. That earlier reading gave the gate's fall delay to its
-rise too, so the gate's own share (2.4 ps at SS on R04, 0.13 ps with the
-``ICGx4`` RVT gate) is missing from the simulated figures. Synthesis and the
-tree were not run with the balance cell. The check times the phase at the root only; each trunk, gate and leaf
-buffer below it shifts the phase by another 1 to 3 ps at SS.
+The search and the edited database's timing are OpenSTA runs outside the
+flow. Synthesis, the tree stage and routing were not run with the new root.
+The RTL testbench passed ``signoff run --only design,bench`` (14 and 18
+items) on commit bad346e, whose root differs from the final one only in the
+NOR3's size and threshold voltage. The switch check was not run on a rebuilt
+database.

@@ -182,11 +182,22 @@ The glitch-free mux has three gated inputs. ``pll_a`` and ``pll_b`` each pass
 a two-flop synchronizer of the select and an integrated clock gate. The two
 sides are cross-coupled, so that one side is gated off before the other is
 gated on. ``clk_scan`` passes a third gate enabled by ``test_mode``, which also
-holds the other two off. An OR3 cell joins the three gated clocks, so that
-either PLL reaches the core tree through one gate and one OR, with no test mux
-in its path. The mux is reset only by a chip reset (both reset pins low), and
-it resets with both PLL gates off. The ring clock gets ``clk_scan`` in test
-mode through a plain test mux.
+holds the other two off. The mux root joins the three gated clocks in a NOR3
+followed by a NOR2 wired as an inverter, so that either PLL reaches the core
+tree through one gate and two root cells, with no test mux in its path. Each
+edge at the root output passes exactly one series PMOS pull-up, and the gate
+and root sizes are chosen so that PLL A keeps both phases of at least 444 ps.
+The mux is reset only by a chip reset (both reset pins low), and it resets
+with both PLL gates off. The ring clock gets ``clk_scan`` in test mode through
+a plain test mux.
+
+The core clock ``core`` is defined at the mux output
+(``u_clock_control.u_core_mux.u_root.u_drive/Y``), and its phases are
+measured there: the clock switch simulation requires every high and low phase
+at that pin to be at least 444 ps, with the PLL pins driven by ideal edges
+through the constraints' driving cell. The duty distortion that the tree adds
+below the mux output is not part of that figure. It is judged by the
+pulse-width checks at every sink.
 
 Each reset pin is synchronized directly into every domain that it resets, so
 no reset crosses between clocks. The crossings that carry exceptions are the
