@@ -253,14 +253,63 @@ nothing and stopped. The database keeps the escapes, and the lookup now uses
 the name as printed. That retry has not run, and each retry costs a whole
 detailed route, because the router writes nothing back when it stops.
 
+Sign-off on the routed database
+-------------------------------
+
+We judged the routed database without the ECO (``make final ECO=0``, then
+``signoff run signoff/nilgiri_xc.toml --only slack,clocks,electrical -j 4``
+on commit 4ac26ba). The sign-off timer reads the flow's own setup figure
+after detailed routing, and shows that the shift repair of ``grt-shift`` did
+not reach sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R06
+     - R07
+   * - Setup, func_a SS
+     - -29.5 ps, 7 endpoints
+     - -55.8 ps, 13 endpoints (member 4 ``address_fall_n[3]`` to ``u_low/addr_in[3]``)
+   * - Setup, func_b SS
+     - +283.2 ps
+     - +236.4 ps
+   * - Hold, func_a and func_b FF
+     - -9.2 ps, 27 endpoints
+     - -22.3 ps, 68 endpoints (member 5 read slot registers)
+   * - Hold, func_a TT
+     - -1.3 ps
+     - -3.1 ps, 2 endpoints (crossbar ``out_data`` into member 5)
+   * - Hold, func_a SS
+     - -4.0 ps (from ``rx_data[92]``)
+     - +22.2 ps
+   * - Hold, shift SS / TT / FF
+     - -56.3 / -61.9 / -74.8 ps
+     - -66.4 / -88.6 / -108.2 ps (91 / 112 / 262 endpoints)
+   * - Slew, every mode at SS
+     - 32 pins, worst 0.416 ns
+     - 14 pins, worst 0.370 ns (``u_rx_port.lane_data[165]/D``)
+   * - Port buffers on ``clk_pll_a``, ``clk_pll_b``
+     - fail
+     - pass
+
+The worst shift hold paths run from the ring node's registers into member
+scan inputs (``u_ring_node.request_data[18]`` to member 1
+``fill_above/SI`` at FF), hops between the ring and core branches that the
+old stitcher made at nearly every strip. The flow session of ``grt-shift``
+had mixed the SS and FF scenes and lifted the ``test_mode`` case analysis, so
+it repaired other paths than sign-off reads. R08 replaces it with lock-up
+latches, a chain order by tree leaf and one corner a session.
+
 What was not run
 ----------------
 
 The ECO stage has not yet run to its end. ``8_eco.odb``, its fillers, its
 extracted timing and the final GDS after the ECO do not exist, and the slack
 after the ECO route is not known. The scan input hold after the repair (-7.9
-ps in func_a) is still negative. No sign-off run has judged R07, and the own
-checks (``make -k checks``) have not run on it. The figures above are the
+ps in func_a) is still negative. Sign-off judged R07 only on slack, clocks
+and electrical, without the ECO, and the own checks (``make -k checks``) have
+not run on it. The figures above are the
 flow's own timer on estimated wires after global routing and on extracted
 wires after detailed routing. The shift hold repair has not been judged by
 the sign-off timer. The tree of this run is the one of
