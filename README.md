@@ -125,9 +125,13 @@ another.
 database, and the reset simulation on the RTL.
 
 `make handoff` writes the views for chip integration to `build/flow/handoff/`:
-the GDS, the netlist, an abstract LEF, a Liberty timing model of `func_a` for
-each of SS, TT and FF, the SPEF of each corner, and the SDC of each mode as
-the timer read it, with the source constraints. The parasitics are extracted
+the GDS, the netlist, an abstract LEF with the supply pins, a Liberty timing
+model of `func_a` and of `func_b` for each of SS, TT and FF, the SPEF of each
+corner, and the SDC of each mode as the timer read it, with the source
+constraints. `make check-views` reads the LEF and each Liberty model into
+OpenROAD with a wrapper of two copies of the block and times every port in
+each mode and corner; it passed on R06's views, and its tests build bad
+copies of the views and see it fail (`make test-check-views`). The parasitics are extracted
 from the routed database (`make parasitics`), and each timing view is written
 in an OpenROAD session with only its corner loaded. The kit has one set of
 extraction rules, so the three SPEF files hold the same wire parasitics.
