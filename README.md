@@ -28,9 +28,17 @@ bench; clocks fails, and slack and electrical are open
 SS misses by 29.5 ps, hold by 9.2 ps at FF and by up to 74.8 ps in `shift`,
 the clock tree is over its insertion, skew, port skew and clock slew limits,
 and the mux path loses 25 ps of the core clock's low phase. Every miss is
-listed in `signoff/pending`. Run R07 (`runs/r07_port_buffers_and_shift_hold.rst`)
-rebuilds the layout from the clock tree stage with the PLL port buffers, a
-slew margin and a shift hold stage, and has not yet been judged by sign-off.
+listed in `signoff/pending`.
+
+Run R07 (`runs/r07_port_buffers_and_shift_hold.rst`) added the PLL port
+buffers, which now pass, and halved the receive slew misses (14 pins, 0.370
+ns), but read -55.8 ps of setup and -108.2 ps of shift hold at sign-off
+without its ECO. Run R08 (`runs/r08_member_areas_and_scan_order.rst`)
+rebuilds from synthesis with the new mux root, member register areas, port
+and RAM input registers at their pins, lock-up latches and a chain order by
+tree leaf. Its member registers span about 55 um instead of up to 209 um,
+but the tree's estimate is still 390.8 ps of insertion at SS against 350
+ps, set by the tree's topology. R08 has not been routed.
 
 ## Targets and results
 
