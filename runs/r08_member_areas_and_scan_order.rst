@@ -103,10 +103,40 @@ new root itself adds about 14 ps.
 
 The member areas took the member sinks out of the west band, which was the
 limiter in ``runs/tree_study.rst``, but the tree's topology (every member
-gate at the trunk end, a hub, group roots) now sets the insertion. The next
-step is to feed each member gate at its member's centroid from the trunk
-end and let it drive its group roots, and to keep the far end of each
-channel on its own root.
+gate at the trunk end, a hub, group roots) now sets the insertion.
+
+We tried the obvious change of topology on R08's placement: each member
+gate moved to where its hub stood, fed from the trunk node by a ``BUFx24``
+branch buffer and repeaters, and drove its group roots itself, with no hub.
+It was worse (a trial copy of ``flow/cts.tcl``, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment at SS (ps)
+     - R08
+     - gate at the member, no hub
+   * - trunk to the member gates
+     - 78.5 to 95.4
+     - 103.1 to 180.4
+   * - member gate and leaf tree
+     - 142.8 to 200.2
+     - 120.6 to 232.9
+   * - insertion
+     - 333.8 to 390.0
+     - 386.2 to 438.5
+   * - skew
+     - 56.2
+     - 52.3
+
+The branch to a gate 100 to 160 um away costs more than the hub stage it
+saves, because the gate's own delay then comes after the long wire instead
+of before it. The fixed part of every path is also larger now: the PLL pin
+to the mux output takes 103 ps at SS (32.9 ps to the side gate, 70.0 ps
+through the gate and the two root cells, against a budget of 60 ps), and
+the trunk to the middle of the die another 80 to 95 ps. From the south edge
+pin the north corners of the die lie about 500 um away, and each member's
+registers span the whole height of its column, about 175 um.
 
 Scan order
 ----------
@@ -124,4 +154,15 @@ against 23.09% on R07), but its timing before repair read -407.1 ps setup
 and -36.2 ps hold, and its ``repair_design`` ran for over 30 minutes without
 a result, so we stopped it. The reorder now runs before the tree stage's
 repairs, and each ``scan_out`` gate moves beside its chain's last flop
-(commit 604f554, cherry-picked as 8d8bd97).
+(commit 604f554, cherry-picked as 8d8bd97). The second attempt of the tree
+stage also stopped, because the stage runner deletes a stage's outputs
+before it runs, and the chain file was then both the tree stage's input and
+its output. The place stage now writes ``scan_chains_place.txt`` and the
+tree stage reads it and writes ``scan_chains.txt``.
+
+With both fixes the tree stage removed 185 scan path cells of the place
+stage's stitching, kept 9 lock-up latches at 22 branch changes and 1,380
+leaf changes, and its repairs ended at -3.5 ps of setup at SS and +10.1 ps
+of hold at FF (placement estimate), with 1,729 hold buffers in func_a and 8
+on scan inputs. The tree estimate is the same as above within 1 ps (390.0
+ps at SS).
