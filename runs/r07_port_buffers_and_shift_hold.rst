@@ -258,7 +258,7 @@ Sign-off on the routed database
 
 We judged the routed database without the ECO (``make final ECO=0``, then
 ``signoff run signoff/nilgiri_xc.toml --only slack,clocks,electrical -j 4``
-on commit 4ac26ba). The sign-off timer reads the flow's own setup figure
+on commit 4ac26ba, 4 h in all, most of it in the clocks audits). The sign-off timer reads the flow's own setup figure
 after detailed routing, and shows that the shift repair of ``grt-shift`` did
 not reach sign-off:
 
@@ -292,6 +292,15 @@ not reach sign-off:
    * - Port buffers on ``clk_pll_a``, ``clk_pll_b``
      - fail
      - pass
+   * - Clock tree between each PLL pin and its registers
+     - fail
+     - pass
+   * - Port register skew, func_a SS
+     - 51.0 ps, 150 of 2,137 registers over 44.4 ps
+     - 44.6 ps, 1 register over (``u_tx_port.pull[7]``, early)
+   * - Clock pin slew at TT
+     - 163.9 ps, 314 pins over 60 ps
+     - 188.3 ps, 193 pins over (member 5 ``u_read.slot_word_n[1][107]``)
 
 The worst shift hold paths run from the ring node's registers into member
 scan inputs (``u_ring_node.request_data[18]`` to member 1

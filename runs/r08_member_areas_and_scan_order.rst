@@ -88,6 +88,11 @@ wires on M6 and M7) barely moved:
      - 250.1 / 43.7
      - 261.5 / 47.6
 
+The clock pin slew in the same estimate is at most 52.5 ps at TT
+(``u_tx_port.pull[7]``), under the 60 ps limit at every sink. R07's routed
+tree read 188.3 ps at 193 sinks at sign-off, so this has to be confirmed
+after routing.
+
 The balancing step adds delay until every sink comes within a window below
 the latest sink's natural arrival, so the insertion is set by the latest
 branch, not by the spread. We walked every sink and took its arrival less
