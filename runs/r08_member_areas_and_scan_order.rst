@@ -23,7 +23,7 @@ the closure classes that R06 and R07 left open:
   the ring crossing's bounds, and ``grt-shift`` runs one corner a session.
 - Global routing repairs setup with a margin of 30 ps.
 
-The run is ``make grt-shift`` at 4 to 8 threads on branch ``r08`` (commit 8d8bd97,
+The run is ``make grt-shift`` at 4 to 8 threads on branch ``r08`` (commit b120b4b,
 which holds every stage input as the stages read them). It was not taken
 to detailed routing in this session.
 
@@ -159,7 +159,7 @@ against 23.09% on R07), but its timing before repair read -407.1 ps setup
 and -36.2 ps hold, and its ``repair_design`` ran for over 30 minutes without
 a result, so we stopped it. The reorder now runs before the tree stage's
 repairs, and each ``scan_out`` gate moves beside its chain's last flop
-(commit 604f554, cherry-picked as 8d8bd97). The second attempt of the tree
+(commit 604f554, cherry-picked on the branch). The second attempt of the tree
 stage also stopped, because the stage runner deletes a stage's outputs
 before it runs, and the chain file was then both the tree stage's input and
 its output. The place stage now writes ``scan_chains_place.txt`` and the
@@ -171,3 +171,52 @@ leaf changes, and its repairs ended at -3.5 ps of setup at SS and +10.1 ps
 of hold at FF (placement estimate), with 1,729 hold buffers in func_a and 8
 on scan inputs. The tree estimate is the same as above within 1 ps (390.0
 ps at SS).
+
+Global route
+------------
+
+The global route of the second tree has no overflow, but it is 19% longer
+than R07's and its timing before repair is worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, before repair
+     - R07
+     - R08
+   * - Wirelength
+     - 1,729,572 um
+     - 2,058,793 um
+   * - Resource usage, all layers
+     - 23.09%
+     - 27.80%
+   * - Overflow
+     - 0
+     - 0
+   * - Setup, func_a SS
+     - -90.5 ps
+     - -203.7 ps (TNS -10.5 ns)
+   * - Hold, func_a FF
+     - -25.3 ps
+     - -52.9 ps (TNS -29.1 ns)
+
+Each member's logic now gathers in front of its own RAM pair, so the 133
+bits that the crossbar sends to each member run further east than before,
+and the receive lane flops at the west edge drive the crossbar from up to
+170 um away. Those wires are where we expect the extra length, but we have
+not yet read the paths.
+
+``repair_design`` with its 30% slew margin had not finished after 27
+minutes on the global route parasitics, when this record was written. On the
+tree stage's database with placement parasitics the same command finished
+in 115 s and found one net to repair. Both attempts of this stage were
+stopped, the first one by hand and the second one by the end of the session.
+
+What was not run
+----------------
+
+R08 has no repaired global route, no ``grt-shift`` result, no detailed route
+and no sign-off run. The shift hold figures of the new ``grt-shift`` stage
+come from R07's databases (commit 2fa250c) and have not been seen on R08.
+The own checks have not run on R08, and ``make check-switch`` has not run on
+its netlist. Every tree figure above is a placement estimate.

@@ -80,3 +80,12 @@ area is the standard-cell area with taps after the stage.
      - 0
      - 0 router violations before the ECO
      - 44,145 um2 with the RAMs (global route)
+   * - R08 member areas and scan order
+     - b120b4b (branch r08)
+     - global route, before repair
+     - -203.7 ps (global route, before repair)
+     - -10.5 ns
+     - -52.9 ps (FF, before repair)
+     - 0
+     - not routed
+     - 43,418 um2 (placement)
