@@ -86,7 +86,7 @@ place-report: place
 cts: place
 	$(STAGE) cts --inputs flow/cts.tcl flow/setup.tcl flow/config.mk \
 		$(wildcard flow/cts_*.tcl) flow/scan_reorder.tcl $(SDC_FILES) $(FLOW_DIR)/5_place.odb \
-		--outputs $(FLOW_DIR)/6_cts.odb \
+		--outputs $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/scan_chains.txt \
 		$(COMMON_SETTINGS) \
 		-- $(RUN_OPENROAD) flow/cts.tcl
 
@@ -202,9 +202,9 @@ test-check-views:
 	$(PYTHON) -m pytest -q -rs tests/cases/views
 
 # EARLY CHECKS
-check-scan-place: place
+check-scan-place: cts
 	mkdir -p $(CHECK_LOGS)
-	$(PYTHON) scripts/sim_scan_shift.py --odb $(FLOW_DIR)/5_place.odb --chains $(FLOW_DIR)/scan_chains.txt \
+	$(PYTHON) scripts/sim_scan_shift.py --odb $(FLOW_DIR)/6_cts.odb --chains $(FLOW_DIR)/scan_chains.txt \
 		--work $(CHECK_WORK)/scan_place | tee $(CHECK_LOGS)/check_scan_place.log
 
 check-reset-rtl:

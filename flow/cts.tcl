@@ -745,6 +745,14 @@ read_mode_sdc func_a
 check_constraints
 report_stage_timing
 
+# SCAN ORDER
+# The chains are stitched again in tree order before the repairs, so that
+# slew, setup and hold repair see the new scan nets. On R08 the reorder ran
+# after them and left unrepaired scan hops of up to 330 um.
+source [file dirname [info script]]/scan_reorder.tcl
+estimate_parasitics -placement
+repair_electrical
+
 # TIMING REPAIR
 repair_stage_timing
 repair_scan_hold
@@ -779,8 +787,6 @@ foreach net [$block getNets] {
   }
 }
 puts "Trunk nets with the double-width rule: $trunk_nets"
-
-source [file dirname [info script]]/scan_reorder.tcl
 
 # REPORTS
 estimate_parasitics -placement

@@ -247,14 +247,18 @@ dict for {chain order} $new_chains {
     set launch $flop
     lappend members "[$inst getName] [lindex $flop 3]"
   }
+  # The scan_out gate follows the new tail. Left at the old one, it gave a
+  # transmit port flop 330 um of scan wire on R08.
   set gate [dict get $out_gates $chain]
   [$gate findITerm A] connect $previous
+  $gate setLocation {*}[[lindex $order end 0] getLocation]
+  $gate setPlacementStatus PLACED
   lappend chain_report [list $chain [llength $order] $members]
 }
 puts "Scan reorder: $removed scan path cells removed, $latches lock-up latches, $leaf_hops leaf changes, $branch_hops branch changes"
 
 # LEGALIZATION
-# Only the new latches are off the rows.
+# Only the new latches and the moved scan_out gates are off the rows.
 detailed_placement
 check_placement -verbose
 
