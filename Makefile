@@ -72,7 +72,7 @@ gpl: pdn
 place: gpl
 	$(STAGE) place --inputs flow/place_repair.tcl flow/setup.tcl flow/config.mk flow/scan_stitch.tcl $(DESIGN_JSON) \
 		$(filter-out flow/place_repair.tcl,$(wildcard flow/place_*.tcl)) $(SDC_FILES) $(FLOW_DIR)/5_1_gpl.odb \
-		--outputs $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/scan_chains.txt \
+		--outputs $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/scan_chains_place.txt \
 		$(COMMON_SETTINGS) --setting SCAN_CHAINS=$(SCAN_CHAINS) \
 		-- $(RUN_OPENROAD) flow/place_repair.tcl
 
@@ -85,7 +85,7 @@ place-report: place
 # CLOCK TREE, ROUTING AND FINISHING
 cts: place
 	$(STAGE) cts --inputs flow/cts.tcl flow/setup.tcl flow/config.mk \
-		$(wildcard flow/cts_*.tcl) flow/scan_reorder.tcl $(SDC_FILES) $(FLOW_DIR)/5_place.odb \
+		$(wildcard flow/cts_*.tcl) flow/scan_reorder.tcl $(SDC_FILES) $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/scan_chains_place.txt \
 		--outputs $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/scan_chains.txt \
 		$(COMMON_SETTINGS) \
 		-- $(RUN_OPENROAD) flow/cts.tcl

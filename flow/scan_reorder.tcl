@@ -4,7 +4,8 @@
 # consecutive flops share a leaf buffer where they can and a chain changes
 # clock branch as seldom as it can. Falling-edge flops stay at the head of
 # every chain, and a lock-up latch goes in at each branch hop that remains.
-set chain_file $flow_dir/scan_chains.txt
+set chain_file $flow_dir/scan_chains_place.txt
+set chain_out $flow_dir/scan_chains.txt
 set scan_block [ord::get_db_block]
 set scan_db [ord::get_db]
 
@@ -263,7 +264,7 @@ detailed_placement
 check_placement -verbose
 
 # CHAIN FILE
-set handle [open $chain_file w]
+set handle [open $chain_out w]
 foreach entry $chain_report {
   lassign $entry chain length members
   puts $handle "chain $chain scan_in\[$chain\] scan_out\[$chain\] $length"

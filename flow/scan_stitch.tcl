@@ -309,7 +309,7 @@ detailed_placement
 # for the scan shift simulation and the placement checks. The length counts
 # the flops alone, since a lock-up latch adds no shift cycle.
 set lengths {}
-set handle [open $flow_dir/scan_chains.txt w]
+set handle [open $flow_dir/scan_chains_place.txt w]
 foreach entry $chain_report {
   lassign $entry chain scan_in_name scan_out_name length members
   lappend lengths $length
