@@ -256,3 +256,43 @@ def test_slvt_share_fails_over_the_limit(tmp_path):
     code, output = run_script("check_slvt.py", database, "--work", tmp_path)
     assert code == 1, output
     assert "SLVT share 50.00% of logic cells" in output
+
+
+# MUX PULSE WIDTH
+def pulse_database(tmp_path):
+    env = dict(os.environ, CASE_NETLIST=str(CASES / "pulse" / "mux_gates.v"), CASE_DATABASE=str(tmp_path / "mux_gates.odb"))
+    subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(CASES / "clock" / "make_db.tcl")],
+                   cwd=ROOT, env=env, check=True, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=300)
+    return tmp_path / "mux_gates.odb"
+
+
+def test_mux_pulse_passes_full_phases(tmp_path):
+    code, output = run_script("check_mux_pulse.py", pulse_database(tmp_path), "--modes", "func_a", "--corners", "SS,FF",
+                              "--constraints", CASES / "pulse" / "good", "--work", tmp_path / "work")
+    assert code == 0, output
+    assert output.count("u_side_a.u_gate.u_icg/CLK pll_a") == 4
+    assert output.count("u_side_b.u_gate.u_icg/CLK pll_b") == 4
+    assert "MUX PULSE WIDTH PASS" in output
+
+
+def test_mux_pulse_fails_on_a_runt_high_phase(tmp_path):
+    code, output = run_script("check_mux_pulse.py", pulse_database(tmp_path), "--modes", "func_a", "--corners", "SS",
+                              "--constraints", CASES / "pulse" / "runt", "--work", tmp_path / "work")
+    assert code == 1, output
+    assert "FAIL: func_a SS: high pulse at u_clock_control.u_core_mux.u_side_a.u_gate.u_icg/CLK (pll_a)" in output
+    assert "u_side_b" not in output.split("FAIL:", 1)[1]
+
+
+def test_mux_pulse_cannot_pass_an_unread_report_line(tmp_path):
+    (tmp_path / "func_a_SS.txt").write_text("parasitics none (no wires)\npin ICGx6p67DC_ASAP7_75t_R u/CLK pll_a\ndone\n")
+    code, output = run_script("check_mux_pulse.py", "--reports", tmp_path, "--modes", "func_a", "--corners", "SS")
+    assert code == 2, output
+    assert "report line not understood" in output
+    assert "MUX PULSE WIDTH FAIL" in output
+
+
+def test_mux_pulse_fails_on_a_gate_clocked_in_no_mode(tmp_path):
+    (tmp_path / "func_a_SS.txt").write_text("parasitics none (no wires)\nunclocked ICGx2_ASAP7_75t_SL u/CLK\ndone\n")
+    code, output = run_script("check_mux_pulse.py", "--reports", tmp_path, "--modes", "func_a", "--corners", "SS")
+    assert code == 1, output
+    assert "FAIL: u/CLK is clocked in no mode" in output

@@ -1,0 +1,6 @@
+create_clock -name pll_a -period 888.889 [get_ports clk_pll_a]
+create_clock -name pll_b -period 1600 [get_ports clk_pll_b]
+set_input_delay 100 -clock pll_a [get_ports {enable_a d}]
+set_input_delay 100 -clock pll_b [get_ports enable_b]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
