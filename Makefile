@@ -19,7 +19,7 @@ COMMON_SETTINGS = --setting FLOW_DIR=$(FLOW_DIR) --setting FLOW_CORNER=$(FLOW_CO
 	--setting DESIGN_JSON=$(DESIGN_JSON)
 
 .PHONY: all synth scan floorplan pdn gpl place place-report cts grt grt-shift route eco final signoff bench ci ci-flow synth-timing clean \
-	checks check-scan check-reset check-switch check-clock check-slvt
+	checks check-scan check-reset check-switch check-mux-pulse check-clock check-slvt
 
 all: place
 
@@ -114,15 +114,15 @@ route: grt-shift
 # The ECO stage repairs what is left on extracted wires and routes only the
 # nets it changed.
 eco: route
-	$(STAGE) eco --inputs flow/eco.tcl flow/eco_extract.tcl flow/setup.tcl flow/config.mk \
+	$(STAGE) eco --inputs flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/setup.tcl flow/config.mk \
 		flow/cts_corners.tcl flow/cts_repair.tcl $(SDC_FILES) $(FLOW_DIR)/7_route.odb \
 		--outputs $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/reports/7_route.spef $(FLOW_DIR)/reports/8_eco.spef \
 		$(COMMON_SETTINGS) \
-		-- sh -c '$(RUN_OPENROAD) flow/eco_extract.tcl && $(RUN_OPENROAD) flow/eco.tcl'
+		-- sh -c '$(RUN_OPENROAD) flow/eco_extract.tcl && $(RUN_OPENROAD) flow/eco.tcl && $(RUN_OPENROAD) flow/eco_route.tcl'
 
-# The ECO stage has not yet routed a whole design cleanly, so the final
-# stage takes the routed database unless ECO=1 is given.
-ECO ?= 0
+# The final stage takes the ECO stage's database; ECO=0 takes the routed
+# database as it is.
+ECO ?= 1
 ifeq ($(ECO),0)
 FINAL_STAGE = route
 FINAL_SOURCE = $(FLOW_DIR)/7_route.odb
@@ -175,6 +175,13 @@ check-clock: final parasitics
 		--spef '$(VIEW_DIR)/final_{corner}.spef' \
 		--work $(CHECK_WORK)/clock | tee $(CHECK_LOGS)/check_clock.log
 
+# The timer does not check pulse width at a clock gate's clock pin, so the
+# mux's gates are judged from its arrivals against the kit's arcs.
+check-mux-pulse: final parasitics
+	mkdir -p $(CHECK_LOGS)
+	$(PYTHON) scripts/check_mux_pulse.py $(FLOW_DIR)/final.odb --spef '$(VIEW_DIR)/final_{corner}.spef' \
+		--work $(CHECK_WORK)/mux_pulse | tee $(CHECK_LOGS)/check_mux_pulse.log
+
 check-slvt: final
 	mkdir -p $(CHECK_LOGS)
 	$(PYTHON) scripts/check_slvt.py $(FLOW_DIR)/final.odb \
@@ -185,7 +192,7 @@ check-floorplan: final
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/final.odb --floorplan $(FLOW_DIR)/3_floorplan.odb \
 		| tee $(CHECK_LOGS)/check_floorplan_final.log
 
-checks: check-scan check-reset check-switch check-clock check-slvt check-floorplan
+checks: check-scan check-reset check-switch check-mux-pulse check-clock check-slvt check-floorplan
 
 # HAND-OFF VIEWS
 # Two copies of the block from its LEF and Liberty, timed at their ports in

@@ -121,7 +121,126 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells $::slvt_repair_cells]
 repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning
 set_dont_use $::dont_use_cells
+report_new_cells "after the setup repair"
+
+# SLEW
+# R09's routed database had 19 pins over the 0.32 ns slew limit at SS, on
+# the members' write input registers and the buffers in front of them,
+# where the estimate at global routing had passed them with 30% of margin.
+# repair_design stops here on RSZ-0074, because the incremental global
+# route of a routed database does not reach every pin of a net that it
+# would buffer (R10). The drivers of the nets over 90% of the limit are
+# therefore sized up within their family, one step a round, for at most
+# three rounds. A net's pins and wires stay as they are.
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  tee -variable text -quiet {report_check_types -max_slew -violators -no_line_splits}
+  set_max_transition $::slew_limit [current_design]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc next_size {master} {
+  if {![regexp {^(.*?)x(\d+)(p\d+)?(f|DC)?_ASAP7_75t_(R|L|SL)$} $master -> family whole fraction kind vt]} {
+    return ""
+  }
+  set drive [expr {$whole + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]")}]
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {. \\.} $family]x(\\d+)(p\\d+)?(f|DC)?_ASAP7_75t_$vt\$" $name -> other_whole other_fraction]} {
+      continue
+    }
+    set other [expr {$other_whole + ($other_fraction eq "" ? 0 : "0.[string range $other_fraction 1 end]")}]
+    if {$other > $drive && ($best eq "" || $other < $best_drive)} {
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
+set slew_limit 320
+set slew_target [expr {0.9 * $slew_limit}]
+set slew_sized 0
+for {set round 1} {$round <= 3} {incr round} {
+  set pins [slew_violators $slew_target]
+  puts "Slew round $round: [llength $pins] pins over [format %.0f $slew_target] ps"
+  if {[llength $pins] == 0} {
+    break
+  }
+  set drivers [dict create]
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if {[llength $driver] == 1} {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set changed 0
+  foreach inst_name [dict keys $drivers] {
+    set master [get_property [get_cells $inst_name] ref_name]
+    set bigger [next_size $master]
+    if {$bigger eq ""} {
+      puts "Slew round $round: $inst_name ($master) has no larger size"
+      continue
+    }
+    replace_cell [get_cells $inst_name] $bigger
+    puts "Slew round $round: $inst_name $master -> $bigger"
+    incr changed
+  }
+  incr slew_sized $changed
+  if {$changed == 0} {
+    break
+  }
+}
+puts "Slew: $slew_sized drivers sized up; [llength [slew_violators $slew_limit]] pins over [format %.0f $slew_limit] ps, [llength [slew_violators $slew_target]] over [format %.0f $slew_target] ps"
+
+# RING INPUTS IN SHIFT
+# In shift the ring inputs are timed against the scan clock's mean arrival,
+# and their hold at the ring node's input registers is tighter there than
+# in func_a with the ring clock: R09's sign-off read -11.7 / -6.5 / -4.3 ps
+# at SS / TT / FF in shift from ring_in_data to u_ring_node.in_data, while
+# func_a held them. This session times func_a only, so for its hold repair
+# the minimum input delay of the ring inputs is lowered by
+# ring_input_hold_extra, and set back after it. The ring inputs have 2 ns
+# of setup budget in func_a and 5 ns in shift, so the delay costs no setup.
+set ring_input_hold_extra 40
+set ring_inputs [get_ports {ring_in_valid ring_in_data* ring_node_id*}]
+set ring_reference [lsort [array names ::clock_arrival::chosen ring,*]]
+if {[llength $ring_reference] != 1} {
+  error "The ring inputs' reference pin is not known: $ring_reference"
+}
+set ring_reference_pin $::clock_arrival::chosen([lindex $ring_reference 0])
+proc report_ring_input_hold {label} {
+  foreach scene [list $::slow_corner $::fast_corner] {
+    set path [lindex [find_timing_paths -from $::ring_inputs -path_delay min -group_path_count 1 -scenes $scene] 0]
+    if {$path eq ""} {
+      error "No hold path from the ring inputs in scene $scene"
+    }
+    puts [format "Ring input hold %s, %s: %.1f ps at %s" $label $scene [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+report_ring_input_hold "in func_a"
+set_input_delay -clock ring -reference_pin $ring_reference_pin -min [expr {30 - $ring_input_hold_extra}] $ring_inputs
+report_ring_input_hold "with the shift allowance"
 repair_timing -hold -hold_margin 10
+set_input_delay -clock ring -reference_pin $ring_reference_pin -min 30 $ring_inputs
+report_ring_input_hold "in func_a after the repair"
 report_new_cells "after the func_a hold repair"
 report_stage_timing
 repair_scan_hold
@@ -189,6 +308,51 @@ dict for {key count} $changed_masters {
   puts "ECO cells: $key $count"
 }
 
+# TRUNK RULE
+# The trunk nets took double width on M6 and M7 up to R09, and the kit's
+# deck bars a width that is an even multiple of the minimum (M6.W.3 and
+# M7.W.3 in R09's whole sign-off run; the LEF's width table allows 32, 160,
+# 288, 416 and 544 nm). A rule with an even multiple of a layer's minimum
+# width is replaced on its nets by one of the minimum width with the same
+# spacing, and those nets are routed again.
+set trunk_nets_changed 0
+foreach rule [$block getNonDefaultRules] {
+  set even 0
+  set spacing {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+      continue
+    }
+    set multiple [expr {double([$layer_rule getWidth]) / [$layer getWidth]}]
+    if {$multiple > 1.01 && abs($multiple - 2 * round($multiple / 2)) < 0.01} {
+      set even 1
+    }
+    set spacing_multiple [expr {round(double([$layer_rule getSpacing]) / [$layer getSpacing])}]
+    if {$spacing_multiple > 1} {
+      lappend spacing [$layer getName] *$spacing_multiple
+    }
+  }
+  if {!$even} {
+    continue
+  }
+  set new_name "[$rule getName]_spaced"
+  create_ndr -name $new_name -spacing $spacing
+  set new_rule [$block findNonDefaultRule $new_name]
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq [$rule getName]} {
+      $net setNonDefaultRule $new_rule
+      dict set changed_nets [$net getName] 1
+      incr trunk_nets_changed
+    }
+  }
+  puts "Rule [$rule getName] has an even width multiple; its nets take $new_name (spacing $spacing)"
+}
+puts "ECO: $trunk_nets_changed trunk nets take a rule of minimum width"
+
 set released 0
 dict for {net_name flag} $changed_nets {
   set net [$block findNet $net_name]
@@ -221,68 +385,15 @@ foreach net [$block getNets] {
 }
 puts "ECO: $unrouted nets to route, $unrouted_unchanged of them not changed by the ECO"
 
-# DETAILED ROUTE
 # The supply nets stay special, as in the route stage (DRT-0305).
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     $net setSpecial
   }
 }
-# Nets that keep their wires are left alone in the router's first pass,
-# which routes only the nets without wires. The later passes can rip up a
-# routed net beside a violation, and the router then stops when a
-# pin of that net has no access point in its window (DRT-1231, seen on R05
-# at a scan enable pin next to a hold buffer, and on R07's ECO at the D pin
-# of an unchanged flop in the third pass). The wires of that cell's nets are
-# then taken out and the whole route runs again, at most three times. Each
-# attempt costs as much as the first, since the router writes nothing back
-# when it stops.
-set route_start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $flow_dir/reports/8_eco_route_$attempt.log
-  if {![catch {tee -file $route_log [list detailed_route -output_drc $flow_dir/reports/8_eco_drc.rpt -verbose 1]} message]} {
-    break
-  }
-  set handle [open $route_log]
-  set route_output [read $handle]
-  close $handle
-  if {$attempt == 3 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $route_output -> pin_inst_name]} {
-    error $message
-  }
-  # The router prints the name as the database keeps it, with its brackets
-  # escaped (R07 stopped here when the escapes were taken out).
-  set pin_inst [$block findInst $pin_inst_name]
-  if {$pin_inst eq "NULL"} {
-    error $message
-  }
-  set pin_nets 0
-  foreach iterm [$pin_inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr pin_nets
-    }
-  }
-  puts "ECO: the router stopped at $pin_inst_name without an access point, and its $pin_nets nets are routed again"
-}
-puts "Router violations after the ECO: [detailed_route_num_drvs], in [expr {([clock seconds] - $route_start) / 60}] min"
-
-# FILLERS
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-check_supply_pins
-report_cell_kinds "after the ECO"
+report_cell_kinds "after the repairs"
 
 # OUTPUT
-write_db $flow_dir/8_eco.odb
-
-# TIMING AFTER THE ECO
-# Extraction drops the router's patches, so it follows the write.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/reports/8_eco.spef
-read_spef $flow_dir/reports/8_eco.spef
-report_stage_timing
-puts "ECO stage: [expr {([clock seconds] - $stage_start) / 60}] min"
+# The detailed route runs in sessions of its own (eco_route.tcl).
+write_db $flow_dir/8_0_eco_released.odb
+puts "ECO repair session: [expr {([clock seconds] - $stage_start) / 60}] min"

@@ -2,10 +2,14 @@ include = "signoff/nilgiri_xc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow folder; '-D flow=FOLDER' judges a database built elsewhere.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # MODES
 [[mode]]
