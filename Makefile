@@ -114,7 +114,8 @@ route: grt-shift
 # The ECO stage repairs what is left on extracted wires and routes only the
 # nets it changed.
 eco: route
-	$(STAGE) eco --inputs flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/setup.tcl flow/config.mk \
+	$(STAGE) eco --inputs flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/cts_balance.tcl \
+		flow/setup.tcl flow/config.mk \
 		flow/cts_corners.tcl flow/cts_repair.tcl $(SDC_FILES) $(FLOW_DIR)/7_route.odb \
 		--outputs $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/reports/7_route.spef $(FLOW_DIR)/reports/8_eco.spef \
 		$(COMMON_SETTINGS) \

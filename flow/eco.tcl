@@ -118,6 +118,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # The clock nets above the leaves stay on M6 and M7, as at global routing.
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -start_incremental
+source [file dirname [info script]]/eco_clock.tcl
 unset_dont_use [get_lib_cells $::slvt_repair_cells]
 repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning
 set_dont_use $::dont_use_cells
