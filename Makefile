@@ -112,13 +112,14 @@ route: grt-shift
 		-- $(RUN_OPENROAD) flow/route.tcl
 
 # The ECO stage repairs what is left on extracted wires and routes only the
-# nets it changed.
+# nets it changed. ECO_CLOCK=1 adds the clock ECO of flow/eco_clock.tcl.
+ECO_CLOCK ?= 0
 eco: route
 	$(STAGE) eco --inputs flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/cts_balance.tcl \
 		flow/setup.tcl flow/config.mk \
 		flow/cts_corners.tcl flow/cts_repair.tcl $(SDC_FILES) $(FLOW_DIR)/7_route.odb \
 		--outputs $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/reports/7_route.spef $(FLOW_DIR)/reports/8_eco.spef \
-		$(COMMON_SETTINGS) \
+		$(COMMON_SETTINGS) --setting ECO_CLOCK=$(ECO_CLOCK) \
 		-- sh -c '$(RUN_OPENROAD) flow/eco_extract.tcl && $(RUN_OPENROAD) flow/eco.tcl && $(RUN_OPENROAD) flow/eco_route.tcl'
 
 # The final stage takes the ECO stage's database; ECO=0 takes the routed

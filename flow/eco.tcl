@@ -118,7 +118,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # The clock nets above the leaves stay on M6 and M7, as at global routing.
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -start_incremental
-source [file dirname [info script]]/eco_clock.tcl
+# The clock ECO (flow/eco_clock.tcl) runs only with ECO_CLOCK=1: it has
+# not yet been judged on a routed run.
+if {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)} {
+  source [file dirname [info script]]/eco_clock.tcl
+}
 unset_dont_use [get_lib_cells $::slvt_repair_cells]
 repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning
 set_dont_use $::dont_use_cells
@@ -209,6 +213,46 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 puts "Slew: $slew_sized drivers sized up; [llength [slew_violators $slew_limit]] pins over [format %.0f $slew_limit] ps, [llength [slew_violators $slew_target]] over [format %.0f $slew_target] ps"
+
+# CLOCK PIN SLEW
+# Sign-off holds every clock pin to 60 ps of slew at TT. R09's whole run
+# had one over, u_ring_node.read_data[7]$_DFFE_PP_/CLK at 67.6 ps, at the
+# end of a ring clock leaf (71.7 ps at SS on R10). This session times SS
+# and FF, so the driver of every clock net with a register clock pin over
+# 60 ps at SS is sized up, one step a round, for at most three rounds.
+set clock_slew_limit 60
+proc clock_slew_drivers {limit} {
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      dict lappend drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+    }
+  }
+  return $drivers
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers [clock_slew_drivers $clock_slew_limit]
+  puts "Clock slew round $round: [dict size $drivers] drivers with clock pins over $clock_slew_limit ps at SS"
+  set changed 0
+  dict for {inst_name pins} $drivers {
+    set master [get_property [get_cells $inst_name] ref_name]
+    set bigger [next_size $master]
+    if {$bigger eq ""} {
+      puts "Clock slew round $round: $inst_name ($master) has no larger size, [llength $pins] pins over"
+      continue
+    }
+    replace_cell [get_cells $inst_name] $bigger
+    puts "Clock slew round $round: $inst_name $master -> $bigger, first pin [lindex $pins 0]"
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+}
 
 # RING INPUTS IN SHIFT
 # In shift the ring inputs are timed against the scan clock's mean arrival,
