@@ -253,6 +253,29 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+# A register whose clock pin is still over the limit after sizing lies far
+# from the other sinks of its leaf: on R10, u_ring_node.read_data[7] sits
+# 82 um from its leaf buffer, whose 21 other sinks lie within 24 um of it.
+# Such a pin gets a buffer of its own beside it, which the leaf's long wire
+# drives, so that the register's clock pin sees that buffer's short wire.
+set clock_slew_buffers 0
+unset_dont_use [get_lib_cells */BUFx6f_ASAP7_75t_SL]
+dict for {inst_name pins} [clock_slew_drivers $clock_slew_limit] {
+  foreach pin_name $pins {
+    set pin [get_pins $pin_name]
+    set register [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$register getLocation] x y
+    set name clock_slew_buffer_[incr clock_slew_buffers]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins $pin \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+    set new_net [[sta::sta_to_db_pin $pin] getNet]
+    $new_net setSigType CLOCK
+    set buffer [[$new_net getFirstDriverInst] getName]
+    puts "Clock slew: $buffer (BUFx6f) in front of $pin_name on [$new_net getName], driven by $inst_name"
+  }
+}
+set_dont_use $::dont_use_cells
+puts "Clock slew: [dict size [clock_slew_drivers $clock_slew_limit]] drivers left with clock pins over $clock_slew_limit ps at SS"
 
 # RING INPUTS IN SHIFT
 # In shift the ring inputs are timed against the scan clock's mean arrival,

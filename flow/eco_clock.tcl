@@ -197,8 +197,9 @@ if {$clock_eco_dry_run} {
   foreach entry $moved_hubs {
     lassign $entry name x y
     set inst [$block findInst $name]
-    $inst setLocation $x $y
+    # The ECO locks every placed cell before its repairs.
     $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
   }
 }
 puts "Clock ECO: [llength $removed_buffers] delay buffers out, [llength $moved_hubs] hubs moved"
