@@ -82,9 +82,11 @@ First review
        the core clock running.
      - bench ``resets`` (ring reset alone in mid-traffic, no lost block),
        clock switch simulation (``make check-switch``), which passes on the
-       routed R09 netlist with a shortest core phase of 444.1 ps over SS, TT
-       and FF. The mux cells' pulse-width checks in sign-off's timing are
-       still open (``clock_switch`` in ``signoff/pending``).
+       routed R10 netlist with a shortest core phase of 444.1 ps over SS, TT
+       and FF, and ``make check-mux-pulse``, which passes on R10 in every
+       mode and corner (least margin 373.6 ps). Sign-off's timer checks no
+       pulse width at a clock gate's clock pin, so that item stays open as a
+       tool item (``clock_switch`` in ``signoff/pending``).
    * - DR-8
      - After a ring reset the core's acknowledge is still high, so the next
        write is reported done and never made. A short core reset lets a
@@ -115,7 +117,7 @@ First review
        the core path. Clock cells may be SLVT. The trunk runs on M6 and M7
        with an insertion budget by segment.
      - clock skew and insertion script on the first tree, both functional
-       modes, every corner. Open: the routed R09 tree has 420.3 ps of
+       modes, every corner. Open: the routed R10 tree has 420.1 ps of
        insertion at SS (``clock_tree`` in ``signoff/pending``).
    * - DR-11
      - Clocking the macros early for their 50 ps hold takes about 49 ps of
@@ -124,9 +126,9 @@ First review
      - Falling-edge registers in the RAM wrapper launch the macro inputs, and
        the macro clocks are balanced with the flops.
      - sign-off hold at the macro pins, every corner, and the skew script.
-       R09 meets hold at every corner in func_a and func_b, macro pins
-       included. Open: its skew is 105.3 ps at SS (``clock_tree`` in
-       ``signoff/pending``).
+       R10 meets hold at every corner in every mode, macro pins included
+       (sign-off ``slack``). Open: its skew is 108.0 ps at SS (``clock_tree``
+       in ``signoff/pending``).
    * - DR-12
      - An outline sized on plain flops is about 4 um narrower than the bands
        need.
@@ -187,10 +189,10 @@ it.
        mode and corner as a requirement on the neighbours' clock trees.
      - sign-off ``clocks`` and ``sdc`` checks, ``doc/integration.rst``,
        ``make port-latency`` (``doc/port_latency.rst``). The ``sdc`` check
-       passes on R06. Open: the core port registers spread over 51.0 ps at
-       SS against 44.4 ps in the ``clocks`` check, and ``make port-latency``
-       finds the same tolerance missed at SS and TT in ``func_a``
-       (``nilgiri_xc:clocks`` and ``port_latency`` in ``signoff/pending``).
+       and the ``clocks`` check's port register item pass in the whole
+       sign-off run on R09, and ``make port-latency`` finds every port
+       register of R10 within 5% of its clock's period of the clock mean, in
+       all 12 cases.
    * - R2-4
      - An edit ordered shortly before an overhead block finds no allowed
        idle on a member inside a long packet, and a healthy group loses

@@ -437,11 +437,13 @@ whole block, so the chip routes nothing across it. The chip reaches the
 straps from the Pad layer through V9, or with bumps on the straps.
 
 The IR drop check of the sign-off (``ir``) is static, at the power of the
-``func_a`` workload on the final netlist (170.5 mW in R06, with 3 mW for
-each ``fakeram7_256x256`` and 0.6 mW for each ``fakeram7_256x34``, both
-estimates). The configuration names no supply points, so the check feeds
+``func_a`` workload on the final netlist (180.6 mW at TT in R09's whole
+sign-off run, 85.2 mW of it in the RAMs, whose power is only what their
+Liberty states, an estimate). The configuration names no supply points, so the check feeds
 each net at its block pins, that is along the whole length of every M9
-strap. R06 reads 1.94% on VDD and 1.49% on VSS against the 3% limit.
+strap. R09's whole run reads 2.27% (15.9 mV) on VDD and 2.12% (14.8 mV) on
+VSS against the 3% limit, worst under member 1's and member 0's falling-edge
+clock hubs.
 
 The 3% is this block's share of the drop, because the drop from the bumps to
 the M9 straps adds to it. The chip must therefore hold its own drop to every
@@ -454,9 +456,10 @@ Timing exceptions
 
 Every exception below has its comment in the source constraints, and the
 sign-off's ``exceptions`` check, which finds each one's paths in some mode,
-passed on R06 (20 exceptions, 420 endpoints). The crossings are proved
-structurally by the sign-off's ``crossings`` check against the five schemes
-of ``signoff/nilgiri_xc.toml``, which passed on R06.
+passed in the whole sign-off run on R09 (20 exceptions, 588 endpoints,
+``runs/r10_eco_on_r09.rst``). The crossings are proved structurally by the
+sign-off's ``crossings`` check against the five schemes of
+``signoff/nilgiri_xc.toml``, which passed in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -465,8 +468,9 @@ of ``signoff/nilgiri_xc.toml``, which passed on R06.
      - Modes
      - Reason
      - Proof
-   * - generated clock ``core`` at the output of the mux's OR3
-       (``u_clock_control.u_core_mux.u_root``)
+   * - generated clock ``core`` at the output of the mux's root, the
+       ``NOR2`` that drives the tree
+       (``u_clock_control.u_core_mux.u_root.u_drive/Y``)
      - all
      - the core clock is the mux output, from PLL A, PLL B or the scan
        clock by mode
