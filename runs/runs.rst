@@ -98,3 +98,22 @@ area is the standard-cell area with taps after the stage.
      - 0
      - 0 router violations
      - 44,566 um2 with the RAMs (global route)
+   * - R10 ECO on R09
+     - e10f244
+     - ECO on R09's routed database, final; sign-off slack, clocks,
+       electrical, drc and routing; R09's whole run
+     - +2.7 ps (sign-off)
+     - 0
+     - +9.7 ps (shift, FF)
+     - 0
+     - 0 router violations; deck clean (R09: M6.W.3, M7.W.3)
+     - 407 hold buffers and 18 resized cells over R09
+   * - R11 clock pin slew
+     - f77c119
+     - ECO on R09's routed database, final, own checks; whole sign-off run
+     - +2.86 ps (flow timer, extracted)
+     - 0
+     - +10.10 ps (flow timer, FF)
+     - 0
+     - 0 router violations
+     - R10 and one clock buffer, three leaf buffers sized up

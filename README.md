@@ -11,56 +11,70 @@ aligned on the overhead multiframe. Configuration and status sit on a register
 ring. The block is one flat level, `nilgiri_xc`, with 16 SRAM macros, on ASAP7
 at 1.125 GHz (SS, 0.63 V, 100 C), in modes `func_a`, `func_b` and `shift`.
 
-![Routed layout](doc/images/r09_final.png)
+![Routed layout](doc/images/r10_final.png)
 
-*Routed layout of run R09, drawn by `scripts/layout_picture.tcl` from
-`build/flow/final.odb`: macro rows on the north and south edges, receive
-port on the west, transmit port on the east.*
+*Routed layout of run R10, drawn by `scripts/layout_picture.tcl` from its
+`final.odb`: macro rows on the north and south edges, receive port on the
+west, transmit port on the east. R11 differs from it by one clock buffer
+and three sized leaf buffers.*
 
-**Status: not signed off.** Run R09 (`runs/r09_clock_on_m6_m7.rst`, commit
-dd6e89e) rebuilt the frozen RTL with the phase-balanced mux root from
-synthesis to a detailed route with no router violation. On that routed
-database `make check-switch` passes at SS, TT and FF (shortest core phase
-444.1 ps), and sign-off's `--only slack,clocks,electrical` run reads hold
-met in `func_a` and `func_b` at every corner, -29.6 ps of setup at SS in
-`func_a` (34 endpoints, before the ECO), -11.7 ps of hold in `shift` at the
-ring node's functional inputs and 19 slew pins over the limit. The clock tree
-is still over its limits: 420.3 ps of insertion and 105.3 ps of skew at SS
-(`make check-clock`). The last whole sign-off run is R06's (4 h 40 min,
-SIGNOFF FAIL with 24 checks passing and clocks, slack and electrical failing,
-`runs/r06_first_clean_route.rst`). Every miss is listed in
-`signoff/pending`.
+**Status: not signed off.** The candidate database is R11
+(`runs/r11_clock_pin_slew.rst`, commit f77c119): R09's routed layout with the
+ECO stage's repairs, routed again with no router violation. Its whole
+sign-off run was started in the session that built it; its verdict is not
+recorded yet. What is known:
 
-R07 added the PLL port buffers, R08 the member register areas, port and RAM
-input registers at their pins, lock-up latches and the chain order by tree
-leaf, and R09 holds the clock nets above the leaves to M6 and M7 in global
-routing. Against R06 the routed insertion fell from 457.0 to 420.3 ps and
-the skew from 144.9 to 105.3 ps, and against R07 the worst shift hold miss
-from -108.2 to -11.7 ps.
+- **R10, the same ECO without the clock pin steps** (`runs/r10_eco_on_r09.rst`):
+  sign-off's `slack`, `electrical` and `drc` checks pass in `func_a`,
+  `func_b` and `shift` at SS, TT and FF (setup +2.7 ps at SS in `func_a`,
+  hold at least +9.7 ps, no slew or capacitance miss), and `clocks` passes
+  21 of 24 items, failing only on one ring node register's clock pin slew
+  (67.6 ps at TT against 60 ps), which R11 buffers.
+- **R09's whole sign-off run**, before the ECO: 24 checks pass, among them
+  bench, coverage, mutants, gatesim, equiv, rtl, crossings, lvs, ir, power,
+  sdc, constrained and exceptions; `drc` failed on the trunk's double-width
+  wires, which the ECO stage now routes at minimum width.
+- **Own checks on R11:** `check-switch` (shortest core phase 444.1 ps),
+  `check-mux-pulse`, `check-slvt` and `check-floorplan` pass; every port
+  register lies within tolerance of its clock mean in all 12 cases (R10,
+  `doc/port_latency.rst`).
+- **Open:** the core clock tree misses its own targets: 420.1 ps of
+  insertion and 108.0 ps of skew at SS (`make check-clock`), against 350
+  and 80 ps. The farthest sinks lie about 450 um of wire from the PLL pins,
+  and the skew comes from members 3 and 4's falling-edge groups, without
+  which the sinks span 78.2 / 68.0 / 72.2 ps at SS / TT / FF. Sign-off's
+  timer checks no pulse width at a clock gate's clock pin, so the mux's
+  pulse-width item is a tool item, with `make check-mux-pulse` standing in.
+  Both are listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench on RTL | every run passes | 12 runs pass (signoff `bench`, 18 of 18 items), 21.4 s of wall time for all runs together, the ring run longest at 8.5 s | `signoff run --only lock,design,bench,coverage,mutants`, a7f35a0 |
-| Coverage | 90% of lines and of branches | 100% of lines (913), 99.7% of branches (340 of 341), one exclusion | `signoff run --only lock,design,bench,coverage,mutants`, a7f35a0 |
+| Bench on RTL | every run passes | 18 of 18 bench items pass (signoff `bench`), the pair bench among them | R09 whole sign-off run, 9ff70be (`runs/r10_eco_on_r09.rst`) |
+| Coverage | 90% of lines and of branches | 100% of lines, 99.7% of branches, one exclusion | R09 whole sign-off run, 9ff70be |
 | Throughput | 2.0 blocks per cycle per member | 2.0 (`bench_blocks_per_cycle`) | bench `workload`, 34c04da |
 | Pull to data | at most 3 cycles | exactly 3, checked on every pull | every bench run |
 | Fill threshold to idle edit | within 4 cycles | held by the bench's window rule | bench `fill` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor (a member enable's reset hold one edge shorter) changes nothing seen at the ports or in the specification, argued in `doc/design_review.rst`; member 3's clock gate test pin stuck at 1 is caught by the pair bench's `member_clock_b` run, which checks the member gates in modes A and B | `signoff run --only coverage` and `--only mutants -j 2`, 3d16c27 |
-| Cells | about 80,000 planned at synthesis (corrected from 50,000), at most 100,000 | 80,154 at synthesis with `N_GROUPS` = 2, the lowest legal value, 101,033 in the final layout (taps aside) | R06 |
-| Setup, SS, `func_a` | 0 at sign-off | +0.14 ps after global route repair, -29.6 ps at sign-off before the ECO (34 endpoints, open); the `tx_data` outputs now pass (R06: -33.9 ps) | R09, dd6e89e, `signoff run --only slack,clocks,electrical` |
-| Setup, SS, `func_b` | 0 | +271.2 ps at sign-off | R09, dd6e89e |
-| Setup, SS, `shift` | 0 | +474.2 ps at sign-off | R09, dd6e89e |
-| Hold | 0 | met in `func_a` and `func_b` at SS, TT and FF (+3.6 ps at FF); `shift` -11.7 / -6.5 / -4.3 ps at SS / TT / FF at the ring node's functional inputs (open) | R09, dd6e89e |
-| Core skew, insertion | 80 ps, 350 ps | 105.3 ps, 420.3 ps at SS in `func_a` (87.6 / 91.0 ps and 333.5 / 293.6 ps at TT / FF), routed and extracted (open; R06: 144.9 ps, 457.0 ps) | R09, dd6e89e, `make check-clock` |
-| SLVT share | at most 25% of cells | 1.44% of the logic cells in the final database | R06, `make check-slvt` |
+| Mutants caught | 26 of 30, 14 of 20 control | 96.7% (29 of 30), 100% of control (20 of 20); the survivor (a member enable's reset hold one edge shorter) changes nothing seen at the ports or in the specification, argued in `doc/design_review.rst`; member 3's clock gate test pin stuck at 1 is caught by the pair bench's `member_clock_b` run | R09 whole sign-off run, 9ff70be |
+| Cells | about 80,000 planned at synthesis (corrected from 50,000), at most 100,000 | 80,140 at synthesis (80,095 buffers and ties aside) with `N_GROUPS` = 2, the lowest legal value; 104,296 placed in the final layout | R09 whole sign-off run (`size`, `placement`) |
+| Setup, SS, `func_a` | 0 at sign-off | +2.7 ps at sign-off after the ECO (R09 before it: -29.6 ps at 34 endpoints) | R10, e10f244, `signoff run --only slack,clocks,electrical,drc,routing` |
+| Setup, SS, `func_b` | 0 | +270.9 ps at sign-off | R10, e10f244 |
+| Setup, SS, `shift` | 0 | +474.2 ps at sign-off | R10, e10f244 |
+| Hold | 0 | met in every mode at SS, TT and FF: `func_a` and `func_b` +9.8 ps at FF, `shift` +18.0 / +17.4 / +9.7 ps at SS / TT / FF (R09: -11.7 ps in `shift`) | R10, e10f244 |
+| Core skew, insertion | 80 ps, 350 ps | 108.0 ps, 420.1 ps at SS in `func_a` (86.7 / 90.0 ps and 332.4 / 292.5 ps at TT / FF), routed and extracted (open; R06: 144.9 ps, 457.0 ps) | R11, f77c119, `make check-clock` |
+| SLVT share | at most 25% of cells | 2.46% of the logic cells in the final database | R11, f77c119, `make check-slvt` |
 | Outline | rectangle 1:1.4, 46% at start, die at most 93,950 um2 | fixed at die 259.092 x 362.610 um (93,949 um2), core 253.692 x 355.050 um (90,073 um2), 1:1.3995, 46.02% on the frozen netlist | R06 |
 | Signal layers | M1 to M7 | routing layers M2 to M7 set in the database | R03 |
-| Static IR | 3% per rail | 1.94% on VDD, 1.49% on VSS (signoff `ir`, static, supplies at the M9 pins) | R06 |
-| Scan | 16 chains | 26,028 scan flops in 16 chains, shift simulated through all 16 on the final netlist | R06, `make check-scan` |
+| Static IR | 3% per rail | 2.27% on VDD, 2.12% on VSS (signoff `ir`, static, supplies at the M9 pins) | R09 whole sign-off run |
+| Scan | 16 chains | 26,028 scan flops in 16 chains of 1,626 or 1,627 with 9 lock-up latches, shifted through all 16 on the final netlist in 1,755 cycles at 10 ns | R11, f77c119, `make check-scan` |
 | Member clock gates | one per member | 8 ICG cells behind `xc_clock_gate` | RTL |
-| Clock switch | no phase under 444 ps, within 8 slower cycles | routed SDF, 9 PLL B offsets each way: shortest phase 444.3 / 444.1 / 444.3 ps at SS / TT / FF, switches within 6.69 ns (passes; R06 with the OR3 root: 418.8 ps) | R09, dd6e89e, `make check-switch` |
+| Clock switch | no phase under 444 ps, within 8 slower cycles | routed SDF, 9 PLL B offsets each way: shortest phase 444.3 / 444.1 / 444.3 ps at SS / TT / FF, switches within 6.69 ns (R06 with the OR3 root: 418.8 ps) | R11, f77c119, `make check-switch` |
+| Mux pulse width | clean pulse-width checks on the mux cells, every mode | sign-off's timer checks none at a clock gate's clock pin (tool item); `make check-mux-pulse` stands in and passes in `func_a`, `func_b` and `shift` at SS, TT and FF, least margin 373.6 ps | R11, f77c119 |
+| Slew, capacitance | Liberty's and the SDC's limits | no pin over, every mode and corner (R09: 19 pins over 0.32 ns at SS) | R10, e10f244, sign-off `electrical` |
+| Clock pin slew | 60 ps at TT | one ring node register at 67.6 ps on R10; R11 puts a buffer beside it, 56.1 ps worst at TT in a flow timing session, sign-off pending | R10 sign-off `clocks`; R11 |
+| Port registers | within 5% of the period of the clock mean | held in all 12 mode, clock and corner cases; furthest core port register 31.1 ps before the mean at SS (44.4 ps allowed) | R10, `make port-latency RUN=R10` |
+| Layout rules | the kit's deck | `drc` passes (R09: M6.W.3 and M7.W.3 on the trunk's double-width wires) | R10, sign-off `drc` |
 
 Every figure above comes from the run named beside it, recorded in `runs/`.
 
@@ -106,23 +120,28 @@ database. The flow stages are `make synth scan floorplan pdn gpl place cts
 grt grt-shift route eco final`, each rerun only when the content of its inputs
 changes. `grt` routes globally and repairs in `func_a`, `grt-shift` repairs
 hold in `shift` on the same global route, `route` routes in detail and
-fills, and `eco` repairs what is left on extracted wires and routes only the
-nets it changed. The ECO stage has not yet finished on a whole design, so
-`make final` takes the routed database as it is unless `ECO=1` is given.
-Results go to `build/flow/`.
+fills, and `eco` repairs what is left on extracted wires (setup by sizing,
+slew and clock pin slew, hold in `func_a` with an allowance for the ring
+inputs in `shift`, scan hold), moves the trunk to a legal width rule, and
+routes only the nets it changed, each route attempt in an OpenROAD session
+of its own. `make final` takes the ECO database (`ECO=0` takes the routed
+one). `ECO_CLOCK=1` adds the clock ECO of `flow/eco_clock.tcl`, which has
+not yet been judged on a routed run. Results go to `build/flow/`;
+`signoff run ... -D flow=FOLDER` judges a database built in another folder.
 
 `make signoff` builds the final database, runs `signoff run
 signoff/nilgiri_xc.toml` and then the project's own checks (`make checks`),
 and fails if either fails. Each check writes its log to `build/flow/logs/`.
-The whole sign-off run of R06 took 4 h 40 min at `-j 8`, most of it in the
-nine timing sessions and the three constraint audits, which run one after
-another.
+The whole sign-off run of R09 took 2 h 58 min at `-j 6` (R06: 4 h 40 min at
+`-j 8`), most of it in the nine timing sessions and the three constraint
+audits, which run one after another.
 
 | Target | Own check on the final netlist and database |
 |---|---|
 | `check-scan` | shift through all 16 chains of `final.v` |
 | `check-reset` | four-state simulation of `final.v`, no control output unknown after each reset |
 | `check-switch` | core clock switch on `final.v` with the routed SDF of SS, TT and FF |
+| `check-mux-pulse` | high and low pulse at the clock pins of the mux's clock gates, from the timer's arrivals, against the kit's `min_pulse_width` arcs, every mode and corner; it stands in for the sign-off timer, which checks no pulse width at a clock gate's clock pin |
 | `check-clock` | core skew and insertion at SS, TT and FF, RAM clock pins included, from the extracted SPEF |
 | `check-slvt` | SLVT share of the cells |
 | `check-floorplan` | utilization, outline, macros, pins, chains and routing layers |
