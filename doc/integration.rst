@@ -5,10 +5,15 @@ The chip places four copies of Nilgiri-XC, one for each set of eight members.
 Every copy is the same hardened block, 259.092 x 362.610 um, so whatever
 differs between the copies comes in through pins that the chip ties off.
 
-The views below come from the routed database of run R06, which is not
-signed off (see Open items). Every figure marked R06 will be replaced by that of
-the release database when it is built, and ``make handoff`` and
-``make port-latency`` write the views and the latency page again from it.
+The views (``make handoff``) and the port latency page were written again
+from run R11's routed database, which is not signed off (see Open items);
+``make check-views`` passes on them in ``func_a`` and ``func_b``. The
+figures still marked R06 in the sections below (the model's input
+constraints, the view check's table, the pin positions and the reference
+arrival table) have not yet been read again from the R11 views; the
+generated `Port register clock latency <port_latency.rst>`_ page is R11's,
+where every port register lies within 5% of its clock's period of the clock
+mean in all 12 cases.
 
 Views
 -----
@@ -337,9 +342,9 @@ both PLL gates without a clock.
 #. Restart traffic.
 
 The old side must keep running until its gate has closed, because the gate
-closes on that side's own clock. The clock switch simulation on the R06
+closes on that side's own clock. The clock switch simulation on the R11
 netlist with its routed delays (``make check-switch``) switches within
-6.45 ns.
+6.69 ns, with no core phase under 444.1 ps at SS, TT and FF.
 
 Resets
 ------
@@ -411,7 +416,7 @@ complemented. ``scan_out`` is low in the functional modes.
    :header-rows: 1
 
    * - Chains
-     - Length (R06)
+     - Length (R11)
      - Output
    * - 0, 4, 8, 12
      - 1,626
@@ -420,8 +425,8 @@ complemented. ``scan_out`` is low in the functional modes.
      - 1,627
      - complemented
 
-In R06 the 26,028 scan flops shift through all 16 chains in 1,755 cycles of
-10 ns on the final netlist (``make check-scan``). The PLL and ring clock pins
+In R11 the 26,028 scan flops and 9 lock-up latches shift through all 16
+chains in 1,755 cycles of 10 ns on the final netlist (``make check-scan``). The PLL and ring clock pins
 may stay low during shift, and both resets may be held asserted, as in that
 simulation. The block defines no capture mode.
 
@@ -546,20 +551,18 @@ Open items
 The block is not signed off. The items in ``signoff/pending`` that the chip
 sees are:
 
-- Setup at SS in ``func_a`` misses by 29.5 ps at the RAM write data and by
-  33.9 ps at the ``tx_data`` outputs (R06). Hold misses by 9.2 ps at FF in
-  both functional modes, and by up to 74.8 ps at FF in shift (R06).
-- The core tree's insertion is 457.0 ps and its skew 144.9 ps at SS in
-  ``func_a`` (R06), against 350 and 80 ps. The core port registers lie up to
-  51.0 ps from their mean at SS against the 44.4 ps that sign-off allows, and
-  314 clock pins exceed the 60 ps clock slew at TT (R06).
-- ``clk_pll_a`` and ``clk_pll_b`` reach the mux with no buffer after the pin
-  (R06). Run R07 adds one ``BUFx12f`` at each and has not been judged by
-  sign-off.
-- The PLL A low phase at the mux output is 418.8 ps at SS against 444 ps
-  (R06, ``doc/clock_mux_phase.rst``).
-- 32 receive lane inputs exceed the slew limit at SS (R06).
-- The final layout holds 101,033 cells against about 50,000 planned (R06).
+- The core tree's insertion is 420.1 ps and its skew 108.0 ps at SS in
+  ``func_a`` (R11, ``make check-clock``), against 350 and 80 ps. The chip's
+  trees are to be balanced to the port register latency above, which
+  already carries this insertion.
+- Sign-off's timer checks no pulse width at a clock gate's clock pin, so
+  the mux's gates are judged by ``make check-mux-pulse`` instead (passes on
+  R11 in every mode and corner).
+- R11's whole sign-off run had not ended when these notes were written. On
+  R10, the same layout but for one clock buffer and three sized leaf
+  buffers, sign-off's ``slack``, ``electrical`` and ``drc`` checks pass, and
+  ``clocks`` fails only on one ring node register's clock pin slew (67.6 ps
+  at TT against 60 ps), which R11 buffers.
 
 Two more weaknesses of these notes:
 

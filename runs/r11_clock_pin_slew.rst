@@ -83,3 +83,24 @@ on R11's ``final.odb`` and parasitics:
    * - ``check-scan``
      - pass: 26,028 scan flops in 16 chains of 1,626 or 1,627 with 9
        lock-up latches, shifted through every chain in 1,755 cycles of 10 ns
+   * - ``check-reset``
+     - pass: no control output unknown after any reset, modes A and B
+
+Hand-off views
+--------------
+
+``make handoff`` wrote the GDS, netlist, LEF, Liberty of ``func_a`` and
+``func_b`` at SS, TT and FF, SPEF and SDC from R11, and ``make check-views``
+passes on them (``check_views: PASS, 6 views of nilgiri_xc in func_a,
+func_b``). ``make port-latency RUN=R11`` rewrote ``doc/port_latency.rst``:
+the rule holds in all 12 cases, the furthest core port register 31.2 ps
+before the clock mean at SS in ``func_a`` (44.4 ps allowed), the ring port
+registers within 13.9 ps.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/nilgiri_xc.toml -j 6 --record --out build/signoff_r11``
+was started on R11's ``final.odb`` at commit f77c119 and had not ended when
+this record was written. Its first checks passed: lock, size, structure,
+design, bench, coverage, equiv, rtl, grid, mutants, drc, crossings, lvs.
