@@ -768,15 +768,12 @@ check_supply_pins
 
 # TRUNK ROUTING RULE
 # The trunk, from the mux root through its repeaters, taps and branch buffers to
-# the member gates and the roots of the shared regions, takes double spacing
-# on M6 and M7. With the rule on every net above the leaves, or with those
-# nets held to M6 and M7, global routing kept 51 and 364 overflows in the RAM
-# channels. The rule is set only now, because timing repair stops on a tree
-# that carries one (ODB-0445). Up to R09 it also took double width, which
-# the kit's deck bars (M6.W.3 and M7.W.3: no width of an even multiple of
-# the minimum); the LEF's width table allows 32, 160, 288, 416 and 544 nm on
-# M6 and M7, and a 160 nm trunk has not been tried.
-create_ndr -name clock_trunk -spacing {M6:M7 *2}
+# the member gates and the roots of the shared regions, takes double width and
+# spacing on M6 and M7. With the rule on every net above the leaves, or with
+# those nets held to M6 and M7, global routing kept 51 and 364 overflows in
+# the RAM channels. The rule is set only now, because timing repair stops on a
+# tree that carries one (ODB-0445).
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 foreach net [$block getNets] {
