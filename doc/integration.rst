@@ -5,15 +5,12 @@ The chip places four copies of Nilgiri-XC, one for each set of eight members.
 Every copy is the same hardened block, 259.092 x 362.610 um, so whatever
 differs between the copies comes in through pins that the chip ties off.
 
-The views (``make handoff``) and the port latency page were written again
-from run R11's routed database, which is not signed off (see Open items);
-``make check-views`` passes on them in ``func_a`` and ``func_b``. The
-figures still marked R06 in the sections below (the model's input
-constraints, the view check's table, the pin positions and the reference
-arrival table) have not yet been read again from the R11 views; the
-generated `Port register clock latency <port_latency.rst>`_ page is R11's,
-where every port register lies within 5% of its clock's period of the clock
-mean in all 12 cases.
+The views (``make handoff``), the port latency page and the figures in these
+notes come from run R11's routed database, which is not signed off (see Open
+items). A figure taken from another run names that run. ``make check-views``
+passes on the R11 views in ``func_a`` and ``func_b``, and in the generated
+`Port register clock latency <port_latency.rst>`_ page every port register
+lies within 5% of its clock's period of the clock mean in all 12 cases.
 
 Views
 -----
@@ -56,12 +53,13 @@ and the chip times scan flat with the netlist, the SPEF and
 ``nilgiri_xc_shift.sdc``.
 
 Note that the setup and hold figures at the model's inputs already include the
-block's own clock latency, for example a hold of 334.9 ps at ``rx_data[92]``
-in ``func_a`` at SS (R06). The model's clock-tree arcs at ``clk_pll_a`` and
-``clk_pll_b`` run from 0.4 ps, the mux's own side registers at the pin, to
-404.2 ps at SS, and they are the same in both modes (R06). The chip's trees
-should therefore be balanced to the port register latency below, not to
-these arcs.
+block's own clock latency. The largest hold of the ``func_a`` model at SS is
+289.1 ps, at ``rx_data[778]`` (R11), and it sets the worst receive hold of
+the view check below. At SS the model's clock-tree arcs run from 13.2 to
+408.1 ps at ``clk_pll_a`` and from 13.6 to 403.9 ps at ``clk_pll_b``, and
+the ``func_a`` and ``func_b`` models carry the same arcs (R11). The chip's
+trees should therefore be balanced to the port register latency below, not
+to these arcs.
 
 View check
 ~~~~~~~~~~
@@ -79,84 +77,98 @@ failing on edited copies of the views (a setup arc taken out, every arc taken
 out, a LEF pin or supply pin taken out, a supply written as a signal, the SS
 model under the FF name).
 
-On the R06 views every pin of every group is timed in both modes at all
-three corners (``build/flow/logs/check_views.log``). The worst setup and hold
-slack of each group, in ps:
+On the R11 views every pin of every group is timed in both modes at all
+three corners (``build/flow/logs/check_views.log`` of R11). The groups
+``receive`` and ``ring_in`` run from the wrapper's inputs into the west copy,
+``pull`` from the wrapper's inputs into both copies, ``transmit`` and
+``ring_out`` from the east copy to the wrapper's outputs, and ``link`` and
+``ring_link`` from the west copy's member and ring outputs into the east
+copy. The worst setup and hold slack of each group, in ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Corner
-     - Receive
-     - Pull
-     - Between copies
-     - Transmit
-     - Ring in
-     - Ring out
+     - ``receive``
+     - ``pull``
+     - ``link``
+     - ``transmit``
+     - ``ring_in``
+     - ``ring_link``
+     - ``ring_out``
    * - ``func_a``
      - SS
-     - 551.5 / -312.9
-     - 455.1 / -267.7
-     - 345.0 / 172.2
-     - -370.5 / 485.7
-     - 1928.1 / -195.6
-     - 1328.0 / 377.9
+     - 575.7 / -267.1
+     - 408.3 / -201.5
+     - 416.6 / 152.8
+     - -266.8 / 418.5
+     - 1921.0 / -137.3
+     - 3340.6 / 239.2
+     - 1276.8 / 366.7
    * - ``func_a``
      - TT
-     - 555.1 / -249.2
-     - 418.3 / -221.1
-     - 489.9 / 113.0
-     - -204.5 / 372.4
-     - 1932.5 / -155.3
-     - 1482.0 / 281.0
+     - 571.9 / -210.6
+     - 380.4 / -160.4
+     - 551.0 / 95.8
+     - -134.7 / 316.6
+     - 1933.4 / -105.2
+     - 3517.3 / 154.1
+     - 1448.6 / 269.4
    * - ``func_a``
      - FF
-     - 555.9 / -217.4
-     - 397.2 / -198.7
-     - 556.7 / 79.6
-     - -125.1 / 311.2
-     - 1932.3 / -133.9
-     - 1563.4 / 227.3
+     - 569.9 / -179.4
+     - 366.4 / -138.3
+     - 621.8 / 65.3
+     - -65.0 / 261.2
+     - 1934.6 / -90.8
+     - 3616.3 / 106.3
+     - 1545.9 / 215.6
    * - ``func_b``
      - SS
-     - 921.5 / -312.1
-     - 683.1 / -267.0
-     - 1035.8 / 172.2
-     - -141.5 / 484.9
-     - 1928.1 / -195.6
-     - 1328.0 / 377.9
+     - 941.6 / -262.8
+     - 632.2 / -197.2
+     - 1106.8 / 152.8
+     - -34.4 / 414.2
+     - 1921.0 / -137.3
+     - 3340.6 / 239.2
+     - 1276.8 / 366.7
    * - ``func_b``
      - TT
-     - 925.0 / -248.4
-     - 646.2 / -220.3
-     - 1180.6 / 113.0
-     - 24.4 / 371.6
-     - 1932.5 / -155.3
-     - 1482.0 / 281.0
+     - 938.0 / -206.6
+     - 604.5 / -156.4
+     - 1241.1 / 95.8
+     - 97.4 / 312.6
+     - 1933.4 / -105.2
+     - 3517.3 / 154.1
+     - 1448.6 / 269.4
    * - ``func_b``
      - FF
-     - 925.7 / -216.6
-     - 625.1 / -197.9
-     - 1247.3 / 79.6
-     - 103.8 / 310.4
-     - 1932.3 / -133.9
-     - 1563.4 / 227.3
+     - 936.0 / -175.4
+     - 590.6 / -134.4
+     - 1312.0 / 65.3
+     - 167.1 / 257.3
+     - 1934.6 / -90.8
+     - 3616.3 / 106.3
+     - 1545.9 / 215.6
 
 The wrapper's clocks are ideal at the PLL pins, so these figures count the
-block's insertion against the neighbours. Adding the clock mean of the next
-section gives the slack with the neighbours clocked as required, still
+block's insertion against the neighbours. Adding the reference arrival of the
+next section gives the slack with the neighbours clocked as required, still
 without derates. The transmit outputs at SS in ``func_a`` then read
--370.5 + 363.9 = -6.6 ps and the receive hold reads -312.9 + 363.9 =
-+51.0 ps. The block's own sign-off, with its 5% derates, reads -33.9 ps at
-``tx_data[223]`` (R06). Between the two copies both ends carry the same
-insertion, and the path is met at every corner.
+-266.8 + 332.8 = +66.0 ps, and the receive hold reads -267.1 + 332.8 =
++65.7 ps. R11's own sign-off, with its 5% derates, has not yet reported its
+slack. In R06 it read -33.9 ps at ``tx_data[223]`` (R06, not read from
+R11). The flow's ECO stage reads a worst setup slack of +2.86 ps in
+``func_a`` on R11's own extraction after the route. Between the two copies
+both ends carry the same insertion, and the ``link`` and ``ring_link`` paths
+are met at every corner.
 
 Pin map
 -------
 
 Signal pins are 0.24 um long at the die edge, one track wide, spread evenly
-over their span on the layer's own tracks. Positions are those of the R06
+over their span on the layer's own tracks. Positions are those of the R11
 abstract.
 
 .. list-table::
@@ -255,11 +267,11 @@ registers at these ports must be clocked at the same time: the chip's tree
 must reach them with the latency, from the same PLL pin, that the block's
 tree has to its reference register. Any difference comes straight off the
 budgets above, on setup one way and on hold the other. ``make port-latency
-RUN=R06`` measures the figures on the routed database with each corner's
+RUN=R11`` measures the figures on the routed database with each corner's
 parasitics and writes them, with each group of port registers, to
 `Port register clock latency <port_latency.rst>`_.
 
-The reference arrival in R06, from the PLL pin of the mode (core) or from
+The reference arrival in R11, from the PLL pin of the mode (core) or from
 ``clk_ring`` (ring) to the reference register, with the range of the port
 registers in parentheses, in ps:
 
@@ -273,34 +285,35 @@ registers in parentheses, in ps:
      - FF
    * - ``func_a``
      - core
-     - 363.9 (336.3 to 414.9)
-     - 290.1 (267.5 to 336.3)
-     - 251.8 (232.2 to 296.0)
+     - 332.8 (301.7 to 335.6)
+     - 260.0 (240.2 to 268.1)
+     - 221.6 (205.1 to 233.0)
    * - ``func_a``
      - ring
-     - 240.7 (231.9 to 250.5)
-     - 189.8 (181.3 to 198.6)
-     - 162.7 (154.4 to 171.2)
+     - 240.0 (232.5 to 254.0)
+     - 185.7 (179.2 to 197.9)
+     - 157.1 (151.2 to 168.4)
    * - ``func_b``
      - core
-     - 363.2 (335.5 to 414.1)
-     - 289.6 (267.0 to 335.8)
-     - 251.4 (231.8 to 295.6)
+     - 328.6 (297.4 to 331.4)
+     - 256.0 (236.2 to 264.1)
+     - 217.7 (201.1 to 229.1)
    * - ``func_b``
      - ring
-     - 240.7 (231.9 to 250.5)
-     - 189.8 (181.3 to 198.6)
-     - 162.7 (154.4 to 171.2)
+     - 240.0 (232.5 to 254.0)
+     - 185.7 (179.2 to 197.9)
+     - 157.1 (151.2 to 168.4)
 
-``make port-latency RUN=R06`` was run again on the same database for these
-notes and gave the same figures.
+The figures are those of ``make port-latency RUN=R11``.
 
 The port registers of the core clock are not held within a narrow band of
-their mean. In R06 they spread over 78.6 ps at SS, the transmit launch
-registers up to 51.0 ps after the mean and the pull capture registers up to
-46.9 ps before the port registers' own mean, so a neighbour clocked at the
-reference arrival still sees that spread in its slack. The ring port
-registers stay within 9.9 ps. Both are open items.
+their mean. In R11 they spread over 34.0 ps at SS in both modes, and the
+earliest, a transmit launch register, is clocked 31.2 ps before the clock
+mean and 20.7 ps before the port registers' own mean, so a neighbour clocked
+at the reference arrival still sees that spread in its slack. The ring port
+registers spread over 21.5 ps and stay within 13.9 ps of their clock mean.
+Both lie inside the tolerance of sign-off's port register rule, which the
+page finds held in all 12 cases.
 
 Clocks and clock selection
 --------------------------
@@ -433,8 +446,8 @@ simulation. The block defines no capture mode.
 Supplies
 --------
 
-VDD and VSS are block pins on M9, twelve vertical straps of 1.6 um each,
-21.6 um apart, from y 3.771 to 358.839 um (R06 abstract). Underneath, the
+VDD and VSS are block pins on M9, each twelve vertical straps of 1.6 um,
+21.6 um apart, from y 3.771 to 358.839 um (R11 abstract). Underneath, the
 block's grid has M1 and M2 rails, M5 and M6 straps every 5.4 um over the
 whole core and over the RAMs' M4 supply bars, M7 every 21.6 um and an M8
 mesh joining M7 to the M9 straps. The abstract blocks M1 to M9 over the
