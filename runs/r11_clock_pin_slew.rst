@@ -100,7 +100,66 @@ registers within 13.9 ps.
 Whole sign-off run
 ------------------
 
-``signoff run signoff/nilgiri_xc.toml -j 6 --record --out build/signoff_r11``
-was started on R11's ``final.odb`` at commit f77c119 and had not ended when
-this record was written. Its first checks passed: lock, size, structure,
-design, bench, coverage, equiv, rtl, grid, mutants, drc, crossings, lvs.
+The run started in the session that built R11 was ended by that session's
+stop. It was run again on a copy of R11's build folder, so that the next
+ECO could use ``build/flow``, at commit 08c8ad7, whose flow files are R11's::
+
+    signoff run signoff/nilgiri_xc.toml -D flow=build/flow_r11 -j 6 --record --out build/signoff_r11
+
+It took 2 h 40 min and ended with::
+
+    SIGNOFF PASS nilgiri_xc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote its figures to ``runs/signoff.csv``. A first start with
+``--release --record`` stopped at once, because a release compares its
+figures with a record that an earlier run wrote.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R11 (sign-off)
+     - R09 (sign-off, before the ECO)
+   * - ``slack``, setup at SS
+     - ``func_a`` +2.9 ps, ``func_b`` +272.9 ps, ``shift`` +474.2 ps
+     - ``func_a`` -29.6 ps at 34 endpoints
+   * - ``slack``, hold
+     - ``func_a`` +28.6 / +19.5 / +9.6 ps at SS / TT / FF, ``func_b`` the
+       same within 2 ps, ``shift`` +18.3 / +17.4 / +9.6 ps
+     - ``shift`` -11.7 ps
+   * - ``clocks``
+     - 24 of 24: largest clock pin slew 56.1 ps at TT
+       (``u_ring_node.ring_out_data[2]``), core port registers within
+       31.2 ps of the mean at SS (44.4 ps allowed), ring port registers
+       within 13.9 ps
+     - clock pin slew 67.6 ps at TT
+   * - ``electrical``
+     - 19 of 19, no slew or capacitance miss
+     - 19 pins over 0.32 ns at SS
+   * - ``drc``
+     - 0 violations in the judged rules
+     - M6.W.3 and M7.W.3 on the trunk
+   * - ``ir``, ``power``
+     - 2.27% (15.9 mV), 180.7 mW at TT
+     - 2.27%, 180.6 mW
+   * - ``routing``
+     - 0 router violations, 1,810,005 um of wire
+     - 0
+
+The timer's pulse-width report lists only its least slack in each mode
+(``build/signoff_r11/timing/MODE/SS/min_pulse_width.rpt``), and in none of
+them is a mux clock gate's clock pin checked::
+
+    func_a  u_egress.g_member[4].u_member.u_buffer.u_ram.write_data_fall_n[256]$_DFF_N_/CLK (low)  0.055466  0.414291  0.358826 (MET)
+    func_b  u_clock_control.u_core_mux.u_side_a.u_sync/CLK (high)  0.049206  0.444401  0.395195 (MET)
+    shift   u_clock_control.u_core_mux.u_side_a.u_sync/CLK (high)  0.049206  0.444401  0.395195 (MET)
+
+Sign-off's setup report shows the clock gating checks of the two side
+gates met at SS in ``func_a`` (``u_side_a.u_gate.u_icg`` +680.2 ps,
+``u_side_b.u_gate.u_icg`` +1,365.3 ps) and in ``func_b``. In ``shift``
+the gates' enables are held by case analysis, so no gating check exists. ``make check-mux-pulse`` stands in for the pulse
+widths at the gates (``signoff/pending``, clock_switch).
+
+R11 is the first database with SIGNOFF PASS. ``make check-clock`` still
+fails on it (insertion and skew above), so ``make checks`` does not pass,
+and the release run has not been made.

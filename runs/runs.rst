@@ -110,10 +110,19 @@ area is the standard-cell area with taps after the stage.
      - 407 hold buffers and 18 resized cells over R09
    * - R11 clock pin slew
      - f77c119
-     - ECO on R09's routed database, final, own checks; whole sign-off run
-     - +2.86 ps (flow timer, extracted)
+     - ECO on R09's routed database, final, own checks; whole sign-off run, SIGNOFF PASS
+     - +2.9 ps (sign-off)
      - 0
-     - +10.10 ps (flow timer, FF)
+     - +9.6 ps (sign-off, FF)
      - 0
      - 0 router violations
      - R10 and one clock buffer, three leaf buffers sized up
+   * - R12 clock ECO
+     - 08c8ad7
+     - R11's ECO on R09's routed database with the clock ECO, final, check-clock
+     - -7.19 ps (flow timer, extracted)
+     - -0.02 ns
+     - +7.88 ps (flow timer, FF)
+     - 0
+     - 0 router violations
+     - R11 less four delay buffers; skew 92.0 ps, insertion 404.1 ps at SS

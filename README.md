@@ -11,70 +11,67 @@ aligned on the overhead multiframe. Configuration and status sit on a register
 ring. The block is one flat level, `nilgiri_xc`, with 16 SRAM macros, on ASAP7
 at 1.125 GHz (SS, 0.63 V, 100 C), in modes `func_a`, `func_b` and `shift`.
 
-![Routed layout](doc/images/r10_final.png)
+![Routed layout](doc/images/r11_final.png)
 
-*Routed layout of run R10, drawn by `scripts/layout_picture.tcl` from its
+*Routed layout of run R11, drawn by `scripts/layout_picture.tcl` from its
 `final.odb`: macro rows on the north and south edges, receive port on the
-west, transmit port on the east. R11 differs from it by one clock buffer
-and three sized leaf buffers.*
+west, transmit port on the east.*
 
-**Status: not signed off.** The candidate database is R11
-(`runs/r11_clock_pin_slew.rst`, commit f77c119): R09's routed layout with the
-ECO stage's repairs, routed again with no router violation. Its whole
-sign-off run was started in the session that built it; its verdict is not
-recorded yet. What is known:
+**Status: SIGNOFF PASS on R11, not released.** R11
+(`runs/r11_clock_pin_slew.rst`, flow commit f77c119) is R09's routed layout
+with the ECO stage's repairs, routed again with no router violation. Its
+whole sign-off run, `signoff run signoff/nilgiri_xc.toml -D
+flow=build/flow_r11 -j 6 --record` at commit 08c8ad7, gave SIGNOFF PASS with
+28 checks passing in `func_a`, `func_b` and `shift`, and wrote its figures
+to `runs/signoff.csv`.
 
-- **R10, the same ECO without the clock pin steps** (`runs/r10_eco_on_r09.rst`):
-  sign-off's `slack`, `electrical` and `drc` checks pass in `func_a`,
-  `func_b` and `shift` at SS, TT and FF (setup +2.7 ps at SS in `func_a`,
-  hold at least +9.7 ps, no slew or capacitance miss), and `clocks` passes
-  21 of 24 items, failing only on one ring node register's clock pin slew
-  (67.6 ps at TT against 60 ps), which R11 buffers.
-- **R09's whole sign-off run**, before the ECO: 24 checks pass, among them
-  bench, coverage, mutants, gatesim, equiv, rtl, crossings, lvs, ir, power,
-  sdc, constrained and exceptions; `drc` failed on the trunk's double-width
-  wires, which the ECO stage now routes at minimum width.
-- **Own checks on R11:** `check-switch` (shortest core phase 444.1 ps),
-  `check-mux-pulse`, `check-slvt` and `check-floorplan` pass; every port
-  register lies within tolerance of its clock mean in all 12 cases (R10,
-  `doc/port_latency.rst`).
-- **Open:** the core clock tree misses its own targets: 420.1 ps of
-  insertion and 108.0 ps of skew at SS (`make check-clock`), against 350
-  and 80 ps. The farthest sinks lie about 450 um of wire from the PLL pins,
-  and the skew comes from members 3 and 4's falling-edge groups, without
-  which the sinks span 78.2 / 68.0 / 72.2 ps at SS / TT / FF. Sign-off's
-  timer checks no pulse width at a clock gate's clock pin, so the mux's
-  pulse-width item is a tool item, with `make check-mux-pulse` standing in.
-  Both are listed in `signoff/pending`.
+Two items stay open, both in `signoff/pending`:
+
+- **Core clock tree (own target).** `make check-clock` fails on R11: 420.1
+  ps of insertion and 108.0 ps of skew at SS, against 350 and 80 ps (332.4
+  and 292.5 ps, 86.7 and 90.0 ps at TT and FF). The farthest sinks lie about
+  450 um of wire from the PLL pins, which puts the floor near 340 ps, and the
+  skew comes from members 3 and 4's falling-edge groups. The clock ECO of
+  `flow/eco_clock.tcl` on the same route (R12, `runs/r12_clock_eco.rst`)
+  brought them to 404.1 ps and 92.0 ps at SS, and to 324.9 ps and 79.2 ps at
+  TT, but left setup 7.2 ps short at SS, so R11 stays the candidate. Because
+  `make check-clock` fails, `make checks` fails too.
+- **Pulse width at the mux's clock gates (tool item).** Sign-off's timer
+  checks no pulse width at a clock gate's clock pin. `make check-mux-pulse`
+  stands in and passes on R11.
+
+The release run (`signoff run --release`) has not been made. It needs the
+record of the same database first, and it will fail while these items are
+open. `make signoff` from a clean checkout has not been run either.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench on RTL | every run passes | 18 of 18 bench items pass (signoff `bench`), the pair bench among them | R09 whole sign-off run, 9ff70be (`runs/r10_eco_on_r09.rst`) |
-| Coverage | 90% of lines and of branches | 100% of lines, 99.7% of branches, one exclusion | R09 whole sign-off run, 9ff70be |
+| Bench on RTL | every run passes | 18 of 18 bench items pass (signoff `bench`), the pair bench among them | R11 whole sign-off run |
+| Coverage | 90% of lines and of branches | 100% of lines, 99.7% of branches, one exclusion | R11 whole sign-off run |
 | Throughput | 2.0 blocks per cycle per member | 2.0 (`bench_blocks_per_cycle`) | bench `workload`, 34c04da |
 | Pull to data | at most 3 cycles | exactly 3, checked on every pull | every bench run |
 | Fill threshold to idle edit | within 4 cycles | held by the bench's window rule | bench `fill` |
-| Mutants caught | 26 of 30, 14 of 20 control | 96.7% (29 of 30), 100% of control (20 of 20); the survivor (a member enable's reset hold one edge shorter) changes nothing seen at the ports or in the specification, argued in `doc/design_review.rst`; member 3's clock gate test pin stuck at 1 is caught by the pair bench's `member_clock_b` run | R09 whole sign-off run, 9ff70be |
-| Cells | about 80,000 planned at synthesis (corrected from 50,000), at most 100,000 | 80,140 at synthesis (80,095 buffers and ties aside) with `N_GROUPS` = 2, the lowest legal value; 104,296 placed in the final layout | R09 whole sign-off run (`size`, `placement`) |
-| Setup, SS, `func_a` | 0 at sign-off | +2.7 ps at sign-off after the ECO (R09 before it: -29.6 ps at 34 endpoints) | R10, e10f244, `signoff run --only slack,clocks,electrical,drc,routing` |
-| Setup, SS, `func_b` | 0 | +270.9 ps at sign-off | R10, e10f244 |
-| Setup, SS, `shift` | 0 | +474.2 ps at sign-off | R10, e10f244 |
-| Hold | 0 | met in every mode at SS, TT and FF: `func_a` and `func_b` +9.8 ps at FF, `shift` +18.0 / +17.4 / +9.7 ps at SS / TT / FF (R09: -11.7 ps in `shift`) | R10, e10f244 |
-| Core skew, insertion | 80 ps, 350 ps | 108.0 ps, 420.1 ps at SS in `func_a` (86.7 / 90.0 ps and 332.4 / 292.5 ps at TT / FF), routed and extracted (open; R06: 144.9 ps, 457.0 ps) | R11, f77c119, `make check-clock` |
+| Mutants caught | 26 of 30, 14 of 20 control | 96.7% (29 of 30), 100% of control (20 of 20); the survivor (a member enable's reset hold one edge shorter) changes nothing seen at the ports or in the specification, argued in `doc/design_review.rst`; member 3's clock gate test pin stuck at 1 is caught by the pair bench's `member_clock_b` run | R11 whole sign-off run |
+| Cells | about 80,000 planned at synthesis (corrected from 50,000), at most 100,000 | 80,140 at synthesis (80,095 buffers and ties aside) with `N_GROUPS` = 2, the lowest legal value; 104,705 placed in the final layout | R11 whole sign-off run (`size`, `placement`) |
+| Setup, SS, `func_a` | 0 at sign-off | +2.9 ps at sign-off (R09 before the ECO: -29.6 ps at 34 endpoints) | R11 whole sign-off run, 08c8ad7 |
+| Setup, SS, `func_b` | 0 | +272.9 ps at sign-off | R11 whole sign-off run |
+| Setup, SS, `shift` | 0 | +474.2 ps at sign-off | R11 whole sign-off run |
+| Hold | 0 | met in every mode at SS, TT and FF: `func_a` +28.6 / +19.5 / +9.6 ps, `func_b` +30.5 / +19.5 / +9.6 ps, `shift` +18.3 / +17.4 / +9.6 ps at SS / TT / FF (R09: -11.7 ps in `shift`) | R11 whole sign-off run |
+| Core skew, insertion | 80 ps, 350 ps | 108.0 ps, 420.1 ps at SS in `func_a` (86.7 / 90.0 ps and 332.4 / 292.5 ps at TT / FF), routed and extracted (open; R06: 144.9 ps, 457.0 ps). The clock ECO gave 92.0 ps and 404.1 ps at SS (79.2 / 81.8 ps and 324.9 / 284.3 ps at TT / FF) but missed setup by 7.2 ps | R11, f77c119, `make check-clock`; R12, 08c8ad7 |
 | SLVT share | at most 25% of cells | 2.46% of the logic cells in the final database | R11, f77c119, `make check-slvt` |
 | Outline | rectangle 1:1.4, 46% at start, die at most 93,950 um2 | fixed at die 259.092 x 362.610 um (93,949 um2), core 253.692 x 355.050 um (90,073 um2), 1:1.3995, 46.02% on the frozen netlist | R06 |
 | Signal layers | M1 to M7 | routing layers M2 to M7 set in the database | R03 |
-| Static IR | 3% per rail | 2.27% on VDD, 2.12% on VSS (signoff `ir`, static, supplies at the M9 pins) | R09 whole sign-off run |
+| Static IR | 3% per rail | 2.27% (15.9 mV), signoff `ir`, static, supplies at the M9 pins | R11 whole sign-off run |
 | Scan | 16 chains | 26,028 scan flops in 16 chains of 1,626 or 1,627 with 9 lock-up latches, shifted through all 16 on the final netlist in 1,755 cycles at 10 ns | R11, f77c119, `make check-scan` |
 | Member clock gates | one per member | 8 ICG cells behind `xc_clock_gate` | RTL |
 | Clock switch | no phase under 444 ps, within 8 slower cycles | routed SDF, 9 PLL B offsets each way: shortest phase 444.3 / 444.1 / 444.3 ps at SS / TT / FF, switches within 6.69 ns (R06 with the OR3 root: 418.8 ps) | R11, f77c119, `make check-switch` |
 | Mux pulse width | clean pulse-width checks on the mux cells, every mode | sign-off's timer checks none at a clock gate's clock pin (tool item); `make check-mux-pulse` stands in and passes in `func_a`, `func_b` and `shift` at SS, TT and FF, least margin 373.6 ps | R11, f77c119 |
-| Slew, capacitance | Liberty's and the SDC's limits | no pin over, every mode and corner (R09: 19 pins over 0.32 ns at SS) | R10, e10f244, sign-off `electrical` |
-| Clock pin slew | 60 ps at TT | one ring node register at 67.6 ps on R10; R11 puts a buffer beside it, 56.1 ps worst at TT in a flow timing session, sign-off pending | R10 sign-off `clocks`; R11 |
-| Port registers | within 5% of the period of the clock mean | held in all 12 mode, clock and corner cases; furthest core port register 31.1 ps before the mean at SS (44.4 ps allowed) | R10, `make port-latency RUN=R10` |
-| Layout rules | the kit's deck | `drc` passes (R09: M6.W.3 and M7.W.3 on the trunk's double-width wires) | R10, sign-off `drc` |
+| Slew, capacitance | Liberty's and the SDC's limits | no pin over, every mode and corner (R09: 19 pins over 0.32 ns at SS) | R11 whole sign-off run, `electrical` |
+| Clock pin slew | 60 ps at TT | 56.1 ps worst, at `u_ring_node.ring_out_data[2]` (R10: 67.6 ps) | R11 whole sign-off run, `clocks` |
+| Port registers | within 5% of the period of the clock mean | held in all 12 mode, clock and corner cases; furthest core port register 31.2 ps before the mean at SS (44.4 ps allowed), ring port registers within 13.9 ps | R11 whole sign-off run, `clocks`; `make port-latency RUN=R11` |
+| Layout rules | the kit's deck | `drc` passes, `lvs` passes (R09: M6.W.3 and M7.W.3 on the trunk's double-width wires) | R11 whole sign-off run |
 
 Every figure above comes from the run named beside it, recorded in `runs/`.
 
@@ -125,14 +122,14 @@ slew and clock pin slew, hold in `func_a` with an allowance for the ring
 inputs in `shift`, scan hold), moves the trunk to a legal width rule, and
 routes only the nets it changed, each route attempt in an OpenROAD session
 of its own. `make final` takes the ECO database (`ECO=0` takes the routed
-one). `ECO_CLOCK=1` adds the clock ECO of `flow/eco_clock.tcl`, which has
-not yet been judged on a routed run. Results go to `build/flow/`;
+one). `ECO_CLOCK=1` adds the clock ECO of `flow/eco_clock.tcl` (R12), with a
+setup margin of 10 ps in the ECO's repair. Results go to `build/flow/`;
 `signoff run ... -D flow=FOLDER` judges a database built in another folder.
 
 `make signoff` builds the final database, runs `signoff run
 signoff/nilgiri_xc.toml` and then the project's own checks (`make checks`),
 and fails if either fails. Each check writes its log to `build/flow/logs/`.
-The whole sign-off run of R09 took 2 h 58 min at `-j 6` (R06: 4 h 40 min at
+The whole sign-off run of R11 took 2 h 40 min at `-j 6` (R06: 4 h 40 min at
 `-j 8`), most of it in the nine timing sessions and the three constraint
 audits, which run one after another.
 
@@ -155,13 +152,13 @@ model of `func_a` and of `func_b` for each of SS, TT and FF, the SPEF of each
 corner, and the SDC of each mode as the timer read it, with the source
 constraints. `make check-views` reads the LEF and each Liberty model into
 OpenROAD with a wrapper of two copies of the block and times every port in
-each mode and corner; it passed on R06's views, and its tests build bad
+each mode and corner; it passes on R11's views, and its tests build bad
 copies of the views and see it fail (`make test-check-views`). The parasitics are extracted
 from the routed database (`make parasitics`), and each timing view is written
 in an OpenROAD session with only its corner loaded. The kit has one set of
 extraction rules, so the three SPEF files hold the same wire parasitics.
 
-`make port-latency RUN=R06` measures the clock arrival at the port registers
+`make port-latency RUN=R11` measures the clock arrival at the port registers
 of `func_a` and `func_b` at SS, TT and FF on the routed database and writes
 `doc/port_latency.rst`, the latency that the integration notes publish for the
 neighbours' clock trees. RUN names the run that built `build/flow/final.odb`.
