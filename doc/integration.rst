@@ -157,10 +157,9 @@ block's insertion against the neighbours. Adding the reference arrival of the
 next section gives the slack with the neighbours clocked as required, still
 without derates. The transmit outputs at SS in ``func_a`` then read
 -266.8 + 332.8 = +66.0 ps, and the receive hold reads -267.1 + 332.8 =
-+65.7 ps. R11's own sign-off, with its 5% derates, has not yet reported its
-slack. In R06 it read -33.9 ps at ``tx_data[223]`` (R06, not read from
-R11). The flow's ECO stage reads a worst setup slack of +2.86 ps in
-``func_a`` on R11's own extraction after the route. Between the two copies
++65.7 ps. R11's own sign-off, with its 5% derates, meets setup at every endpoint,
+the transmit outputs included, with a worst slack of +2.9 ps in ``func_a``
+at SS. Between the two copies
 both ends carry the same insertion, and the ``link`` and ``ring_link`` paths
 are met at every corner.
 
@@ -561,8 +560,9 @@ timing matter.
 Open items
 ----------
 
-The block is not signed off. The items in ``signoff/pending`` that the chip
-sees are:
+R11's whole sign-off run gives SIGNOFF PASS in ``func_a``, ``func_b`` and
+``shift``, but the block is not signed off, because ``make check-clock``
+fails. The items in ``signoff/pending`` that the chip sees are:
 
 - The core tree's insertion is 420.1 ps and its skew 108.0 ps at SS in
   ``func_a`` (R11, ``make check-clock``), against 350 and 80 ps. The chip's
@@ -571,11 +571,6 @@ sees are:
 - Sign-off's timer checks no pulse width at a clock gate's clock pin, so
   the mux's gates are judged by ``make check-mux-pulse`` instead (passes on
   R11 in every mode and corner).
-- R11's whole sign-off run had not ended when these notes were written. On
-  R10, the same layout but for one clock buffer and three sized leaf
-  buffers, sign-off's ``slack``, ``electrical`` and ``drc`` checks pass, and
-  ``clocks`` fails only on one ring node register's clock pin slew (67.6 ps
-  at TT against 60 ps), which R11 buffers.
 
 Two more weaknesses of these notes:
 
