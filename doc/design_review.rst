@@ -82,8 +82,8 @@ First review
        the core clock running.
      - bench ``resets`` (ring reset alone in mid-traffic, no lost block),
        clock switch simulation (``make check-switch``), which passes on the
-       routed R10 netlist with a shortest core phase of 444.1 ps over SS, TT
-       and FF, and ``make check-mux-pulse``, which passes on R10 in every
+       routed R11 netlist with a shortest core phase of 444.1 ps over SS, TT
+       and FF, and ``make check-mux-pulse``, which passes on R11 in every
        mode and corner (least margin 373.6 ps). Sign-off's timer checks no
        pulse width at a clock gate's clock pin, so that item stays open as a
        tool item (``clock_switch`` in ``signoff/pending``).
@@ -117,8 +117,9 @@ First review
        the core path. Clock cells may be SLVT. The trunk runs on M6 and M7
        with an insertion budget by segment.
      - clock skew and insertion script on the first tree, both functional
-       modes, every corner. Open: the routed R10 tree has 420.1 ps of
-       insertion at SS (``clock_tree`` in ``signoff/pending``).
+       modes, every corner. Open: the routed R11 tree has 420.1 ps of
+       insertion at SS, and the clock ECO of R12 404.1 ps (``clock_tree``
+       in ``signoff/pending``).
    * - DR-11
      - Clocking the macros early for their 50 ps hold takes about 49 ps of
        the 80 ps skew target at SS.
@@ -126,9 +127,10 @@ First review
      - Falling-edge registers in the RAM wrapper launch the macro inputs, and
        the macro clocks are balanced with the flops.
      - sign-off hold at the macro pins, every corner, and the skew script.
-       R10 meets hold at every corner in every mode, macro pins included
-       (sign-off ``slack``). Open: its skew is 108.0 ps at SS (``clock_tree``
-       in ``signoff/pending``).
+       R11 meets hold at every corner in every mode, macro pins included
+       (whole sign-off run, ``slack``). Open: its skew is 108.0 ps at SS,
+       and 92.0 ps after the clock ECO of R12 (``clock_tree`` in
+       ``signoff/pending``).
    * - DR-12
      - An outline sized on plain flops is about 4 um narrower than the bands
        need.
@@ -189,9 +191,9 @@ it.
        mode and corner as a requirement on the neighbours' clock trees.
      - sign-off ``clocks`` and ``sdc`` checks, ``doc/integration.rst``,
        ``make port-latency`` (``doc/port_latency.rst``). The ``sdc`` check
-       and the ``clocks`` check's port register item pass in the whole
-       sign-off run on R09, and ``make port-latency`` finds every port
-       register of R10 within 5% of its clock's period of the clock mean, in
+       and the ``clocks`` check's port register items pass in the whole
+       sign-off run on R11, and ``make port-latency`` finds every port
+       register of R11 within 5% of its clock's period of the clock mean, in
        all 12 cases.
    * - R2-4
      - An edit ordered shortly before an overhead block finds no allowed
