@@ -118,17 +118,15 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # The clock nets above the leaves stay on M6 and M7, as at global routing.
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -start_incremental
-# The clock ECO (flow/eco_clock.tcl) runs only with ECO_CLOCK=1 (R12,
-# R13). Its edited clock nets are timed on estimates until they are routed again,
-# and R12 lost 7.5 ps of setup at member 0's read registers between this
-# repair and extraction, so the setup repair then keeps 10 ps of margin.
-set setup_margin 0
+# The clock ECO (flow/eco_clock.tcl) runs only with ECO_CLOCK=1. On R09's
+# route it took the core skew from 108.0 to 92.0 ps at SS but cost setup at
+# member 0's read registers once the repaired nets were routed again (R12,
+# R13), so it stays off.
 if {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)} {
   source [file dirname [info script]]/eco_clock.tcl
-  set setup_margin 10
 }
 unset_dont_use [get_lib_cells $::slvt_repair_cells]
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning
 set_dont_use $::dont_use_cells
 report_new_cells "after the setup repair"
 

@@ -1,5 +1,5 @@
-R12 Clock ECO on the routed tree
-================================
+R12 and R13 Clock ECO on the routed tree
+========================================
 
 R12 is ``make check-clock ECO_CLOCK=1 THREADS=8`` at commit 08c8ad7: the
 ECO stage of R11 on R09's routed database, with the clock ECO of
@@ -49,6 +49,30 @@ path starts at ``u_egress.g_member[0].u_member.fill_above`` (launch clock
 364.1 ps, capture 307.2 ps), so it lost 7.5 ps between the estimate and the
 extracted wires. That loss is why R13 keeps 10 ps of setup margin in the
 ECO's repair when the clock ECO runs.
+
+R13, the same with 10 ps of setup margin
+----------------------------------------
+
+R13 is the same stage with ``repair_timing -setup -setup_margin 10`` when
+the clock ECO runs (commit c3f34a7). The repair reached +10.25 ps before the
+route, with 35 cells resized (8 sized up, 27 swapped to a faster Vt) against
+13 in R12. The route again took two attempts, 50 min, and ended clean, but
+on the stage's extraction::
+
+    worst slack max -26.14
+    tns max -485.56
+    worst slack min 7.88
+
+Every miss is again a ``u_egress.g_member[0].u_member.u_read.out_data``
+register, now with more of them. On the worst one the repair had sized
+the last gate up (``_069035_``, OR3x4), which then drives 21.1 fF and a
+130 ps slew with 37.8 ps of wire to the D pin. The sized-up cells move in
+legalisation and their nets are routed again through the crowded member 0
+area, so a larger margin only gives the router more to detour. The margin
+was taken out again. The fix that follows from this is a repair that keeps
+every footprint (a Vt swap needs no new routing) after the route, on the
+extracted wires. It has not been tried. ``make check-clock`` was not run
+on R13, whose clock ECO is R12's.
 
 Clock tree
 ----------
@@ -114,7 +138,7 @@ transmit output budget.
 Decision
 --------
 
-R12 is not a candidate, because it misses setup in the flow's timer, and
-it was not judged by sign-off. R11 stays the candidate. The clock ECO's
+R12 and R13 are not candidates, because they miss setup in the flow's
+timer, and they were not judged by sign-off. R11 stays the candidate. The clock ECO's
 figures are the best routed figures for the tree, and ``signoff/pending``
 carries them.

@@ -126,3 +126,12 @@ area is the standard-cell area with taps after the stage.
      - 0
      - 0 router violations
      - R11 less four delay buffers; skew 92.0 ps, insertion 404.1 ps at SS
+   * - R13 clock ECO, setup margin
+     - c3f34a7
+     - R12 with 10 ps of setup margin in the ECO's repair
+     - -26.14 ps (flow timer, extracted)
+     - -0.49 ns
+     - +7.88 ps (flow timer, FF)
+     - 0
+     - 0 router violations
+     - R12 and 22 more resized cells

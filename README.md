@@ -34,7 +34,8 @@ Two items stay open, both in `signoff/pending`:
   skew comes from members 3 and 4's falling-edge groups. The clock ECO of
   `flow/eco_clock.tcl` on the same route (R12, `runs/r12_clock_eco.rst`)
   brought them to 404.1 ps and 92.0 ps at SS, and to 324.9 ps and 79.2 ps at
-  TT, but left setup 7.2 ps short at SS, so R11 stays the candidate. Because
+  TT, but left setup 7.2 ps short at SS (26.1 ps with more setup margin in the
+  ECO's repair, R13), so R11 stays the candidate. Because
   `make check-clock` fails, `make checks` fails too.
 - **Pulse width at the mux's clock gates (tool item).** Sign-off's timer
   checks no pulse width at a clock gate's clock pin. `make check-mux-pulse`
@@ -122,8 +123,8 @@ slew and clock pin slew, hold in `func_a` with an allowance for the ring
 inputs in `shift`, scan hold), moves the trunk to a legal width rule, and
 routes only the nets it changed, each route attempt in an OpenROAD session
 of its own. `make final` takes the ECO database (`ECO=0` takes the routed
-one). `ECO_CLOCK=1` adds the clock ECO of `flow/eco_clock.tcl` (R12), with a
-setup margin of 10 ps in the ECO's repair. Results go to `build/flow/`;
+one). `ECO_CLOCK=1` adds the clock ECO of `flow/eco_clock.tcl` (R12 and R13),
+which stays off because it cost setup once the repaired nets were rerouted. Results go to `build/flow/`;
 `signoff run ... -D flow=FOLDER` judges a database built in another folder.
 
 `make signoff` builds the final database, runs `signoff run
