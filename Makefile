@@ -112,8 +112,9 @@ route: grt-shift
 		-- $(RUN_OPENROAD) flow/route.tcl
 
 # The ECO stage repairs what is left on extracted wires and routes only the
-# nets it changed. ECO_CLOCK=1 adds the clock ECO of flow/eco_clock.tcl.
-ECO_CLOCK ?= 0
+# nets it changed. ECO_CLOCK=1, the release's setting (R14), adds the clock
+# ECO of flow/eco_clock.tcl; ECO_CLOCK=0 builds R11.
+ECO_CLOCK ?= 1
 eco: route
 	$(STAGE) eco --inputs flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/cts_balance.tcl \
 		flow/setup.tcl flow/config.mk \
@@ -124,8 +125,9 @@ eco: route
 
 # The Vt swap stage repairs setup on the ECO stage's extracted wires with
 # faster threshold voltages only, which keep every footprint and wire. It
-# runs with ECO_VT=1, which the clock ECO needs (R14).
-ECO_VT ?= 0
+# runs with ECO_VT=1, which the clock ECO needs and the release sets (R14);
+# ECO_VT=0 with ECO_CLOCK=0 builds R11.
+ECO_VT ?= 1
 eco-vt: eco
 	$(STAGE) eco_vt --inputs flow/eco_vt.tcl flow/setup.tcl flow/config.mk \
 		flow/cts_corners.tcl flow/cts_repair.tcl $(SDC_FILES) $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/reports/8_eco.spef \

@@ -2729,8 +2729,9 @@ module nilgiri_xc_tb;
   endtask
 
   // RUN: MULTIFRAME LENGTH
-  // Correct streams with the longest multiframe that MF_LENGTH holds. The run fails on the frozen RTL, so it is
-  // left out of design.json's bench list and stands in signoff/pending as bench_mf_length_511.
+  // Correct streams with the longest multiframe that MF_LENGTH holds. The end-of-run checks judge every member's
+  // OH_ERROR_COUNT against zero. The run is in design.json's bench list since the overhead monitor counts to 511
+  // only on a pair that carries overhead.
   task automatic run_mf_length();
     int frames[MEMBERS];
     logic [31:0] value;
