@@ -18,7 +18,7 @@ SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl) /opt/signoff/sdc.tcl
 COMMON_SETTINGS = --setting FLOW_DIR=$(FLOW_DIR) --setting FLOW_CORNER=$(FLOW_CORNER) \
 	--setting DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: all synth scan floorplan pdn gpl place place-report cts grt grt-shift route eco eco-vt final signoff bench ci ci-flow synth-timing clean \
+.PHONY: all synth scan floorplan pdn gpl place place-report cts grt grt-shift route eco eco-vt eco-skew final signoff bench ci ci-flow synth-timing clean \
 	checks check-scan check-reset check-switch check-mux-pulse check-clock check-slvt
 
 all: place
@@ -135,12 +135,30 @@ eco-vt: eco
 		$(COMMON_SETTINGS) \
 		-- $(RUN_OPENROAD) flow/eco_vt.tcl
 
-# The final stage takes the ECO stage's database, or the Vt swap stage's
-# with ECO_VT=1; ECO=0 takes the routed database as it is.
+# The skew ECO gives the latest outlying loads of a clock root a root of
+# their own (flow/eco_skew.tcl) on the Vt swap stage's database, and routes
+# the changed nets with the ECO stage's route loop in the folder eco_skew/.
+# It runs with ECO_SKEW=1 (R15).
+ECO_SKEW ?= 0
+SKEW_DIR = $(FLOW_DIR)/eco_skew
+eco-skew: eco-vt
+	$(STAGE) eco_skew --inputs flow/eco_skew.tcl flow/eco_route.tcl flow/setup.tcl flow/config.mk \
+		flow/cts_corners.tcl flow/cts_repair.tcl flow/cts_balance.tcl $(SDC_FILES) \
+		$(FLOW_DIR)/8_eco_vt.odb $(FLOW_DIR)/reports/8_eco.spef \
+		--outputs $(SKEW_DIR)/8_eco.odb $(SKEW_DIR)/reports/8_eco.spef \
+		$(COMMON_SETTINGS) \
+		-- sh -c '$(RUN_OPENROAD) flow/eco_skew.tcl && FLOW_DIR=$(SKEW_DIR) $(RUN_OPENROAD) flow/eco_route.tcl'
+
+# The final stage takes the ECO stage's database, the Vt swap stage's with
+# ECO_VT=1, or the skew ECO's with ECO_SKEW=1; ECO=0 takes the routed
+# database as it is.
 ECO ?= 1
 ifeq ($(ECO),0)
 FINAL_STAGE = route
 FINAL_SOURCE = $(FLOW_DIR)/7_route.odb
+else ifeq ($(ECO_SKEW),1)
+FINAL_STAGE = eco-skew
+FINAL_SOURCE = $(SKEW_DIR)/8_eco.odb
 else ifeq ($(ECO_VT),1)
 FINAL_STAGE = eco-vt
 FINAL_SOURCE = $(FLOW_DIR)/8_eco_vt.odb

@@ -118,10 +118,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # The clock nets above the leaves stay on M6 and M7, as at global routing.
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -start_incremental
-# The clock ECO (flow/eco_clock.tcl) runs only with ECO_CLOCK=1. On R09's
-# route it took the core skew from 108.0 to 92.0 ps at SS but cost setup at
-# member 0's read registers once the repaired nets were routed again (R12,
-# R13), so it stays off.
+# The clock ECO (flow/eco_clock.tcl) runs with ECO_CLOCK=1, the Makefile's
+# default since R14. On R09's route it took the core skew from 108.0 to
+# 92.0 ps at SS but cost setup at member 0's read registers once the
+# repaired nets were routed again (R12, R13); the Vt swap stage
+# (flow/eco_vt.tcl) wins that setup back after the route (R14).
 if {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)} {
   source [file dirname [info script]]/eco_clock.tcl
 }
