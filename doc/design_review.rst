@@ -82,8 +82,8 @@ First review
        the core clock running.
      - bench ``resets`` (ring reset alone in mid-traffic, no lost block),
        clock switch simulation (``make check-switch``), which passes on the
-       routed R11 netlist with a shortest core phase of 444.1 ps over SS, TT
-       and FF, and ``make check-mux-pulse``, which passes on R11 in every
+       routed R14 netlist (the release) with a shortest core phase of 444.1 ps
+       over SS, TT and FF, and ``make check-mux-pulse``, which passes on R14 in every
        mode and corner (least margin 373.6 ps). Sign-off's timer checks no
        pulse width at a clock gate's clock pin, so that item stays open as a
        tool item (``clock_switch`` in ``signoff/pending``).
@@ -117,9 +117,9 @@ First review
        the core path. Clock cells may be SLVT. The trunk runs on M6 and M7
        with an insertion budget by segment.
      - clock skew and insertion script on the first tree, both functional
-       modes, every corner. Open: the routed R11 tree has 420.1 ps of
-       insertion at SS, and R14, with the clock ECO and setup met, 404.1 ps
-       (``clock_tree`` in ``signoff/pending``).
+       modes, every corner. Open: the routed R14 tree (the release, with the
+       clock ECO) has 404.1 ps of insertion at SS (R11: 420.1 ps), and R15,
+       with the skew ECO, 382.8 ps (``clock_tree`` in ``signoff/pending``).
    * - DR-11
      - Clocking the macros early for their 50 ps hold takes about 49 ps of
        the 80 ps skew target at SS.
@@ -127,10 +127,13 @@ First review
      - Falling-edge registers in the RAM wrapper launch the macro inputs, and
        the macro clocks are balanced with the flops.
      - sign-off hold at the macro pins, every corner, and the skew script.
-       R11 meets hold at every corner in every mode, macro pins included
-       (whole sign-off run, ``slack``). Open: its skew is 108.0 ps at SS,
-       and 92.0 ps after the clock ECO in R14 (``clock_tree`` in
-       ``signoff/pending``).
+       R14 meets hold at every corner in every mode, macro pins included
+       (whole sign-off run, ``slack``). Its skew is 92.0 ps at SS and
+       81.8 ps at FF (R11 before the clock ECO: 108.0 ps at SS). R15, with
+       the skew ECO (``runs/r15_skew_eco.rst``), holds 70.7 / 55.7 / 57.7 ps
+       at SS / TT / FF, within 80 ps, and meets hold at every corner in its
+       whole sign-off run; it is not released, so the row stays open
+       (``clock_tree`` in ``signoff/pending``).
    * - DR-12
      - An outline sized on plain flops is about 4 um narrower than the bands
        need.
@@ -192,8 +195,8 @@ it.
      - sign-off ``clocks`` and ``sdc`` checks, ``doc/integration.rst``,
        ``make port-latency`` (``doc/port_latency.rst``). The ``sdc`` check
        and the ``clocks`` check's port register items pass in the whole
-       sign-off run on R11, and ``make port-latency`` finds every port
-       register of R11 within 5% of its clock's period of the clock mean, in
+       sign-off run on R14, and ``make port-latency`` finds every port
+       register of R14 within 5% of its clock's period of the clock mean, in
        all 12 cases.
    * - R2-4
      - An edit ordered shortly before an overhead block finds no allowed

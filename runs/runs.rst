@@ -153,3 +153,21 @@ area is the standard-cell area with taps after the stage.
      - 0
      - 0 router violations
      - R12 and 18 cells at a faster threshold voltage; skew 92.0 ps, insertion 404.1 ps at SS
+   * - R14 release
+     - 8fa6acd
+     - ``signoff run --release`` on R14's frozen folder, SIGNOFF PASS; own checks at the release commit; clean-checkout rebuild to global placement
+     - +5.4 ps (sign-off)
+     - 0
+     - +7.0 ps (sign-off, FF)
+     - 0
+     - 0 router violations
+     - R14; mutants 28 of 30 with the main bench alone; the place stage does not repeat exactly (two flop orientations)
+   * - R15 skew ECO
+     - 4e3ba26
+     - R14 and the skew ECO stage (one new clock root for member 3's two farthest loads, three nets routed again), final, own checks; whole sign-off run, SIGNOFF PASS (+2.2 ps setup, +1.0 ps hold at sign-off)
+     - +2.2 ps (sign-off)
+     - 0
+     - +1.0 ps (sign-off, ``shift``, FF)
+     - 0
+     - 0 router violations
+     - R14 and one BUFx12f; skew 70.7 ps, insertion 382.8 ps at SS
