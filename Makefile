@@ -138,8 +138,8 @@ eco-vt: eco
 # The skew ECO gives the latest outlying loads of a clock root a root of
 # their own (flow/eco_skew.tcl) on the Vt swap stage's database, and routes
 # the changed nets with the ECO stage's route loop in the folder eco_skew/.
-# It runs with ECO_SKEW=1 (R15).
-ECO_SKEW ?= 0
+# It runs with ECO_SKEW=1, the release's setting (R15); ECO_SKEW=0 builds R14.
+ECO_SKEW ?= 1
 SKEW_DIR = $(FLOW_DIR)/eco_skew
 eco-skew: eco-vt
 	$(STAGE) eco_skew --inputs flow/eco_skew.tcl flow/eco_route.tcl flow/setup.tcl flow/config.mk \
