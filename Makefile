@@ -72,9 +72,9 @@ gpl: pdn
 place: gpl
 	$(STAGE) place --inputs flow/place_repair.tcl flow/setup.tcl flow/config.mk flow/scan_stitch.tcl $(DESIGN_JSON) \
 		$(filter-out flow/place_repair.tcl,$(wildcard flow/place_*.tcl)) $(SDC_FILES) $(FLOW_DIR)/5_1_gpl.odb \
-		--outputs $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/scan_chains_place.txt \
+		--outputs $(FLOW_DIR)/5_2_legal.odb $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/scan_chains_place.txt \
 		$(COMMON_SETTINGS) --setting SCAN_CHAINS=$(SCAN_CHAINS) \
-		-- $(RUN_OPENROAD) flow/place_repair.tcl
+		-- sh -c '$(RUN_OPENROAD) flow/place_repair.tcl && $(RUN_OPENROAD) flow/place_mirror.tcl'
 
 place-report: place
 	$(STAGE) place_report --inputs flow/place_report.tcl flow/setup.tcl $(SDC_FILES) $(FLOW_DIR)/5_place.odb \
@@ -116,7 +116,7 @@ route: grt-shift
 # ECO of flow/eco_clock.tcl; ECO_CLOCK=0 builds R11.
 ECO_CLOCK ?= 1
 eco: route
-	$(STAGE) eco --inputs flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/cts_balance.tcl \
+	$(STAGE) eco --inputs flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/cts_balance.tcl \
 		flow/setup.tcl flow/config.mk \
 		flow/cts_corners.tcl flow/cts_repair.tcl $(SDC_FILES) $(FLOW_DIR)/7_route.odb \
 		--outputs $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/reports/7_route.spef $(FLOW_DIR)/reports/8_eco.spef \
@@ -142,7 +142,7 @@ eco-vt: eco
 ECO_SKEW ?= 1
 SKEW_DIR = $(FLOW_DIR)/eco_skew
 eco-skew: eco-vt
-	$(STAGE) eco_skew --inputs flow/eco_skew.tcl flow/eco_route.tcl flow/setup.tcl flow/config.mk \
+	$(STAGE) eco_skew --inputs flow/eco_skew.tcl flow/eco_common.tcl flow/eco_route.tcl flow/setup.tcl flow/config.mk \
 		flow/cts_corners.tcl flow/cts_repair.tcl flow/cts_balance.tcl $(SDC_FILES) \
 		$(FLOW_DIR)/8_eco_vt.odb $(FLOW_DIR)/reports/8_eco.spef \
 		--outputs $(SKEW_DIR)/8_eco.odb $(SKEW_DIR)/reports/8_eco.spef \

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/cts_corners.tcl
 source [file dirname [info script]]/cts_repair.tcl
+source [file dirname [info script]]/eco_common.tcl
 read_stage_db $flow_dir/7_route.odb
 set block [ord::get_db_block]
 set stage_start [clock seconds]
@@ -100,24 +101,14 @@ proc report_new_cells {label} {
 # LOCKED CELLS
 # Every placed cell is locked before the repairs, and only new and resized
 # cells are freed for legalisation, so that no other cell moves.
-set locked_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked_cells [$inst getName]
-  }
-}
+set locked_cells [lock_placed_cells]
 
 # REPAIR
-# The incremental global route starts before the repairs, because its
-# callbacks crash on a resized cell otherwise (R07). Its routes do not reach
-# every pin of a routed database, so the setup repair only resizes and
+# The incremental global route starts before the repairs. Its routes do not
+# reach every pin of a routed database, so the setup repair only resizes and
 # swaps: rebuffering stopped on RSZ-0074, and buffer removal crashed in its
 # slew estimate.
-set_global_routing_layer_adjustment M2-M7 0.25
-# The clock nets above the leaves stay on M6 and M7, as at global routing.
-set_routing_layers -signal M2-M7 -clock M6-M7
-global_route -start_incremental
+start_eco_global_route
 # The clock ECO (flow/eco_clock.tcl) runs with ECO_CLOCK=1, the Makefile's
 # default since R14. On R09's route it took the core skew from 108.0 to
 # 92.0 ps at SS but cost setup at member 0's read registers once the
@@ -329,12 +320,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach name $locked_cells {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+unlock_cells $locked_cells
 
 # NETS TO ROUTE AGAIN
 # A net is routed again when a cell on it is new, removed, resized or moved,

@@ -30,6 +30,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/cts_corners.tcl
 source [file dirname [info script]]/cts_repair.tcl
 source [file dirname [info script]]/cts_balance.tcl
+source [file dirname [info script]]/eco_common.tcl
 set source_db $flow_dir/8_eco_vt.odb
 set spef $flow_dir/reports/8_eco.spef
 set work_dir $flow_dir/eco_skew
@@ -170,16 +171,8 @@ if {![llength $moves]} {
 # The fillers are taken out, every placed cell is locked, and only the new
 # roots are legalised, as in the ECO stage.
 remove_fillers
-set locked_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked_cells [$inst getName]
-  }
-}
-set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -signal M2-M7 -clock M6-M7
-global_route -start_incremental
+set locked_cells [lock_placed_cells]
+start_eco_global_route
 
 set master [[ord::get_db] findMaster $skew_root_master]
 if {$master eq "NULL"} {
@@ -216,12 +209,7 @@ foreach move $moves {
 }
 global_connect
 detailed_placement
-foreach name $locked_cells {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+unlock_cells $locked_cells
 check_placement
 
 set released 0

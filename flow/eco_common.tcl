@@ -1,0 +1,36 @@
+# Steps that the ECO stage (flow/eco.tcl) and the skew ECO stage
+# (flow/eco_skew.tcl) share on a routed database.
+
+# Every placed cell is locked before the edits, so that a legalisation moves
+# only the new and resized cells that a stage frees. Returns the names of
+# the cells that it locked.
+proc lock_placed_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  return $locked
+}
+
+# Gives the cells that lock_placed_cells locked their placed status back.
+proc unlock_cells {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# The incremental global route starts before the edits, because its
+# callbacks crash on a resized cell otherwise (R07). The clock nets above
+# the leaves stay on M6 and M7, as at global routing.
+proc start_eco_global_route {} {
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  global_route -start_incremental
+}
