@@ -72,9 +72,9 @@ gpl: pdn
 place: gpl
 	$(STAGE) place --inputs flow/place_repair.tcl flow/setup.tcl flow/config.mk flow/scan_stitch.tcl $(DESIGN_JSON) \
 		$(filter-out flow/place_repair.tcl,$(wildcard flow/place_*.tcl)) $(SDC_FILES) $(FLOW_DIR)/5_1_gpl.odb \
-		--outputs $(FLOW_DIR)/5_2_legal.odb $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/scan_chains_place.txt \
+		--outputs $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/scan_chains_place.txt \
 		$(COMMON_SETTINGS) --setting SCAN_CHAINS=$(SCAN_CHAINS) \
-		-- sh -c '$(RUN_OPENROAD) flow/place_repair.tcl && $(RUN_OPENROAD) flow/place_mirror.tcl'
+		-- $(RUN_OPENROAD) flow/place_repair.tcl
 
 place-report: place
 	$(STAGE) place_report --inputs flow/place_report.tcl flow/setup.tcl $(SDC_FILES) $(FLOW_DIR)/5_place.odb \

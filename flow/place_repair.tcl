@@ -114,12 +114,29 @@ repair_setup
 # move cells further.
 detailed_placement -max_displacement {2000 400}
 
+# MIRRORING
+# optimize_mirroring is not run, because its result did not repeat: the
+# orientation of one to eleven flops changed with the thread count, the
+# paths and the history of the session, while every position and master
+# stayed the same (runs/r16_repeatable_place.rst). Most likely it visits
+# its candidates in an order set by where the nets lie in memory. In R14 it
+# shortened the placed wire by 0.6%.
+
+# CHECKS
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_wns
+report_tns
+report_worst_slack -min
+
 # OUTPUT
-# The cells are mirrored in a session of its own (flow/place_mirror.tcl).
-# Run here, after the repairs and legalisations, optimize_mirroring did
-# not repeat: on R14's global placement, three runs at 8 threads gave three
-# results, and two runs at 4 threads differed from them, always in the
-# orientation of one to five flops alone. Run on the same legal placement
-# read from a file, it gave one result at 1 and at 8 threads, seven times
-# (runs/r16_repeatable_place.rst).
-write_db $flow_dir/5_2_legal.odb
+# The picture draws every cell and leaves out the supply nets.
+write_db $flow_dir/5_place.odb
+save_image -width 1400 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Misc/Detailed view} true} $flow_dir/5_place.png
