@@ -82,11 +82,12 @@ First review
        the core clock running.
      - bench ``resets`` (ring reset alone in mid-traffic, no lost block),
        clock switch simulation (``make check-switch``), which passes on the
-       routed R14 netlist (the release) with a shortest core phase of 444.1 ps
-       over SS, TT and FF, and ``make check-mux-pulse``, which passes on R14 in every
-       mode and corner (least margin 373.6 ps). Sign-off's timer checks no
-       pulse width at a clock gate's clock pin, so that item stays open as a
-       tool item (``clock_switch`` in ``signoff/pending``).
+       routed R15 netlist (the release candidate) with a shortest core phase
+       of 444.1 ps over SS, TT and FF, and ``make check-mux-pulse``, which
+       passes on R15 in every mode and corner (least margin 373.6 ps).
+       Sign-off's timer checks no pulse width at a clock gate's clock pin, so
+       that item stays open as a tool item (``clock_switch`` in
+       ``signoff/pending``).
    * - DR-8
      - After a ring reset the core's acknowledge is still high, so the next
        write is reported done and never made. A short core reset lets a
@@ -117,9 +118,10 @@ First review
        the core path. Clock cells may be SLVT. The trunk runs on M6 and M7
        with an insertion budget by segment.
      - clock skew and insertion script on the first tree, both functional
-       modes, every corner. Open: the routed R14 tree (the release, with the
-       clock ECO) has 404.1 ps of insertion at SS (R11: 420.1 ps), and R15,
-       with the skew ECO, 382.8 ps (``clock_tree`` in ``signoff/pending``).
+       modes, every corner. Open: the routed R15 tree (the release candidate,
+       with the clock ECO and the skew ECO) has 382.8 ps of insertion at SS in
+       ``func_a`` and 378.5 ps in ``func_b`` (R14: 404.1 ps, R11: 420.1 ps).
+       TT and FF meet 350 ps (``clock_tree`` in ``signoff/pending``).
    * - DR-11
      - Clocking the macros early for their 50 ps hold takes about 49 ps of
        the 80 ps skew target at SS.
@@ -127,13 +129,14 @@ First review
      - Falling-edge registers in the RAM wrapper launch the macro inputs, and
        the macro clocks are balanced with the flops.
      - sign-off hold at the macro pins, every corner, and the skew script.
-       R14 meets hold at every corner in every mode, macro pins included
-       (whole sign-off run, ``slack``). Its skew is 92.0 ps at SS and
-       81.8 ps at FF (R11 before the clock ECO: 108.0 ps at SS). R15, with
-       the skew ECO (``runs/r15_skew_eco.rst``), holds 70.7 / 55.7 / 57.7 ps
-       at SS / TT / FF, within 80 ps, and meets hold at every corner in its
-       whole sign-off run; it is not released, so the row stays open
-       (``clock_tree`` in ``signoff/pending``).
+       R15, the release candidate, meets hold at every corner in every mode,
+       macro pins included (whole sign-off run, ``slack``), with +3.6 ps in
+       ``func_a`` and ``func_b`` and +1.0 ps in ``shift``, both at FF. With
+       the skew ECO (``runs/r15_skew_eco.rst``) its skew is 70.7 / 55.7 /
+       57.7 ps at SS / TT / FF in ``func_a`` and 70.7 / 56.0 / 58.3 ps in
+       ``func_b``, within 80 ps (R14: 92.0 ps at SS, R11 before the clock
+       ECO: 108.0 ps). The skew target is met. ``make check-clock`` still
+       fails on insertion at SS, which stays open under DR-10.
    * - DR-12
      - An outline sized on plain flops is about 4 um narrower than the bands
        need.
@@ -194,10 +197,10 @@ it.
        mode and corner as a requirement on the neighbours' clock trees.
      - sign-off ``clocks`` and ``sdc`` checks, ``doc/integration.rst``,
        ``make port-latency`` (``doc/port_latency.rst``). The ``sdc`` check
-       and the ``clocks`` check's port register items pass in the whole
-       sign-off run on R14, and ``make port-latency`` finds every port
-       register of R14 within 5% of its clock's period of the clock mean, in
-       all 12 cases.
+       and the ``clocks`` check's port register items pass in R15's whole
+       sign-off run, and R15's port latency figures (``make
+       port-latency-SS``, ``-TT`` and ``-FF``) put every port register
+       within 5% of its clock's period of the clock mean, in all 12 cases.
    * - R2-4
      - An edit ordered shortly before an overhead block finds no allowed
        idle on a member inside a long packet, and a healthy group loses

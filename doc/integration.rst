@@ -5,13 +5,16 @@ The chip places four copies of Nilgiri-XC, one for each set of eight members.
 Every copy is the same hardened block, 259.092 x 362.610 um, so whatever
 differs between the copies comes in through pins that the chip ties off.
 
-The views (``make handoff``), the port latency page and the figures in these
-notes come from run R14's routed database, the release database, which is not
-signed off (see Open items). A figure taken from another run names that run.
-``make check-views`` passes on the R14 views in ``func_a`` and ``func_b``, and
-in the generated
-`Port register clock latency <port_latency.rst>`_ page every port register
-lies within 5% of its clock's period of the clock mean in all 12 cases.
+The views (``make handoff``) and the figures in these notes come from run
+R15's routed database, the release candidate, which is R14's routed database
+with the skew ECO (``runs/r15_skew_eco.rst``). The block is not signed off
+(see Open items). A figure taken from another run names that run.
+``make check-views`` passes on the R15 views in ``func_a`` and ``func_b``, and
+in the generated `Port register clock latency <port_latency.rst>`_ page
+(R15's ``make port-latency-SS``, ``-TT`` and ``-FF`` figures, written
+by ``scripts/port_latency.py --run R15``) every port register lies within 5% of its
+clock's period of the clock mean in all 12 cases, as in R15's whole
+sign-off run.
 
 Views
 -----
@@ -55,10 +58,10 @@ and the chip times scan flat with the netlist, the SPEF and
 
 Note that the setup and hold figures at the model's inputs already include the
 block's own clock latency. The largest hold of the ``func_a`` model at SS is
-289.1 ps, at ``rx_data[778]`` (R14), and it sets the worst receive hold of
+289.1 ps, at ``rx_data[778]`` (R15), and it sets the worst receive hold of
 the view check below. At SS the model's clock-tree arcs run from 13.2 to
-413.0 ps at ``clk_pll_a`` and from 13.6 to 408.8 ps at ``clk_pll_b``, and
-the ``func_a`` and ``func_b`` models carry the same arcs (R14). The chip's
+393.5 ps at ``clk_pll_a`` and from 13.6 to 389.2 ps at ``clk_pll_b``, and
+the ``func_a`` and ``func_b`` models carry the same arcs (R15). The chip's
 trees should therefore be balanced to the port register latency below, not
 to these arcs.
 
@@ -78,8 +81,8 @@ failing on edited copies of the views (a setup arc taken out, every arc taken
 out, a LEF pin or supply pin taken out, a supply written as a signal, the SS
 model under the FF name).
 
-On the R14 views every pin of every group is timed in both modes at all
-three corners (``build/flow/logs/check_views.log`` of R14). The groups
+On the R15 views every pin of every group is timed in both modes at all
+three corners (``build/flow/logs/check_views.log`` of R15). The groups
 ``receive`` and ``ring_in`` run from the wrapper's inputs into the west copy,
 ``pull`` from the wrapper's inputs into both copies, ``transmit`` and
 ``ring_out`` from the east copy to the wrapper's outputs, and ``link`` and
@@ -112,7 +115,7 @@ copy. The worst setup and hold slack of each group, in ps:
      - 572.0 / -210.6
      - 380.4 / -160.4
      - 551.1 / 95.8
-     - -134.7 / 316.5
+     - -134.7 / 316.6
      - 1935.0 / -106.2
      - 3519.4 / 153.0
      - 1446.9 / 271.3
@@ -120,7 +123,7 @@ copy. The worst setup and hold slack of each group, in ps:
      - FF
      - 569.9 / -179.4
      - 366.4 / -138.3
-     - 621.9 / 65.3
+     - 621.9 / 65.4
      - -65.0 / 261.2
      - 1936.1 / -92.5
      - 3617.9 / 105.3
@@ -147,7 +150,7 @@ copy. The worst setup and hold slack of each group, in ps:
      - FF
      - 936.1 / -175.4
      - 590.6 / -134.3
-     - 1312.0 / 65.3
+     - 1312.0 / 65.4
      - 167.1 / 257.3
      - 1936.1 / -92.5
      - 3617.9 / 105.3
@@ -158,9 +161,9 @@ block's insertion against the neighbours. Adding the reference arrival of the
 next section gives the slack with the neighbours clocked as required, still
 without derates. The transmit outputs at SS in ``func_a`` then read
 -266.8 + 331.9 = +65.1 ps, and the receive hold reads -267.1 + 331.9 =
-+64.8 ps. R14's own sign-off, with its 5% derates, meets setup at every endpoint,
-the transmit outputs included, with a worst slack of +5.4 ps in ``func_a``
-at SS. Between the two copies
++64.8 ps. R15's whole sign-off run, with its 5% derates, meets setup at every
+endpoint, the transmit outputs included, with a worst slack of +2.2 ps in
+``func_a`` at SS. Between the two copies
 both ends carry the same insertion, and the ``link`` and ``ring_link`` paths
 are met at every corner.
 
@@ -168,8 +171,8 @@ Pin map
 -------
 
 Signal pins are 0.24 um long at the die edge, one track wide, spread evenly
-over their span on the layer's own tracks. Positions are those of the R14
-abstract, which equals R11's.
+over their span on the layer's own tracks. Positions are those of the R15
+abstract, which equals R14's and R11's.
 
 .. list-table::
    :header-rows: 1
@@ -266,12 +269,12 @@ Because the budgets count from the block's own registers, the neighbours'
 registers at these ports must be clocked at the same time: the chip's tree
 must reach them with the latency, from the same PLL pin, that the block's
 tree has to its reference register. Any difference comes straight off the
-budgets above, on setup one way and on hold the other. ``make port-latency
-RUN=R14`` measures the figures on the routed database with each corner's
-parasitics and writes them, with each group of port registers, to
+budgets above, on setup one way and on hold the other. ``make port-latency``
+measures the figures on the routed database with each corner's parasitics
+and writes them, with each group of port registers, to
 `Port register clock latency <port_latency.rst>`_.
 
-The reference arrival in R14, from the PLL pin of the mode (core) or from
+The reference arrival in R15, from the PLL pin of the mode (core) or from
 ``clk_ring`` (ring) to the reference register, with the range of the port
 registers in parentheses, in ps:
 
@@ -286,8 +289,8 @@ registers in parentheses, in ps:
    * - ``func_a``
      - core
      - 331.9 (301.7 to 335.6)
-     - 259.1 (240.2 to 268.1)
-     - 220.8 (205.0 to 233.0)
+     - 259.2 (240.2 to 268.1)
+     - 220.9 (205.0 to 233.0)
    * - ``func_a``
      - ring
      - 243.0 (236.0 to 256.6)
@@ -296,24 +299,25 @@ registers in parentheses, in ps:
    * - ``func_b``
      - core
      - 327.6 (297.4 to 331.4)
-     - 255.1 (236.2 to 264.1)
-     - 216.9 (201.0 to 229.0)
+     - 255.2 (236.2 to 264.1)
+     - 216.9 (201.0 to 229.1)
    * - ``func_b``
      - ring
      - 243.0 (236.0 to 256.6)
      - 187.7 (181.8 to 199.6)
      - 158.5 (152.7 to 169.6)
 
-The figures are those of ``make port-latency RUN=R14``.
+The figures are R15's (``make port-latency-SS``, ``-TT`` and ``-FF``).
 
 The port registers of the core clock are not held within a narrow band of
-their mean. In R14 they spread over 34.0 ps at SS in both modes, and the
-earliest, a transmit launch register, is clocked 30.2 ps before the clock
-mean and 20.7 ps before the port registers' own mean, so a neighbour clocked
-at the reference arrival still sees that spread in its slack. The ring port
+their mean. In R15 they spread over 33.9 ps (``func_a``) and 34.0 ps
+(``func_b``) at SS, and the earliest, a transmit launch register, is clocked
+30.2 ps before the clock mean and 20.7 ps before the port registers' own
+mean, so a neighbour clocked at the reference arrival still sees that spread
+in its slack. The ring port
 registers spread over 20.6 ps and stay within 13.7 ps of their clock mean.
-Both lie inside the tolerance of sign-off's port register rule, which the
-page finds held in all 12 cases.
+Both lie inside the tolerance of sign-off's port register rule, which R15's
+whole sign-off run finds held in all 12 cases (``clocks`` check).
 
 Clocks and clock selection
 --------------------------
@@ -355,7 +359,7 @@ both PLL gates without a clock.
 #. Restart traffic.
 
 The old side must keep running until its gate has closed, because the gate
-closes on that side's own clock. The clock switch simulation on the R14
+closes on that side's own clock. The clock switch simulation on the R15
 netlist with its routed delays (``make check-switch``) switches within
 6.69 ns, with no core phase under 444.1 ps at SS, TT and FF.
 
@@ -429,7 +433,7 @@ complemented. ``scan_out`` is low in the functional modes.
    :header-rows: 1
 
    * - Chains
-     - Length (R14)
+     - Length (R15)
      - Output
    * - 0, 4, 8, 12
      - 1,626
@@ -438,16 +442,16 @@ complemented. ``scan_out`` is low in the functional modes.
      - 1,627
      - complemented
 
-In R14 the 26,028 scan flops and 9 lock-up latches shift through all 16
-chains in 1,755 cycles of 10 ns on the final netlist (``make check-scan``). The PLL and ring clock pins
-may stay low during shift, and both resets may be held asserted, as in that
-simulation. The block defines no capture mode.
+In R15 the 26,028 scan flops and 9 lock-up latches shift through all 16
+chains in 1,755 cycles of 10 ns on the final netlist (``make check-scan``).
+The PLL and ring clock pins may stay low during shift, and both resets may be
+held asserted, as in that simulation. The block defines no capture mode.
 
 Supplies
 --------
 
 VDD and VSS are block pins on M9, each twelve vertical straps of 1.6 um,
-21.6 um apart, from y 3.771 to 358.839 um (R14 abstract). Underneath, the
+21.6 um apart, from y 3.771 to 358.839 um (R15 abstract). Underneath, the
 block's grid has M1 and M2 rails, M5 and M6 straps every 5.4 um over the
 whole core and over the RAMs' M4 supply bars, M7 every 21.6 um and an M8
 mesh joining M7 to the M9 straps. The abstract blocks M1 to M9 over the
@@ -455,11 +459,11 @@ whole block, so the chip routes nothing across it. The chip reaches the
 straps from the Pad layer through V9, or with bumps on the straps.
 
 The IR drop check of the sign-off (``ir``) is static, at the power of the
-``func_a`` workload on the final netlist (180.6 mW at TT in R14's whole
+``func_a`` workload on the final netlist (180.6 mW at TT in R15's whole
 sign-off run, 85.2 mW of it in the RAMs, whose power is only what their
 Liberty states, an estimate). The configuration names no supply points, so the check feeds
 each net at its block pins, that is along the whole length of every M9
-strap. R14's whole run reads 2.27% (15.9 mV) on VDD and 2.12% (14.8 mV) on
+strap. R15's whole run reads 2.27% (15.9 mV) on VDD and 2.12% (14.8 mV) on
 VSS against the 3% limit, worst under member 1's and member 0's falling-edge
 clock hubs.
 
@@ -474,8 +478,8 @@ Timing exceptions
 
 Every exception below has its comment in the source constraints, and the
 sign-off's ``exceptions`` check, which finds each one's paths in some mode,
-passed in the whole sign-off run on R14 (20 exceptions, 588 endpoints,
-``runs/r14_vt_swap.rst``). The crossings are proved structurally by the
+passed in R15's whole sign-off run (20 exceptions, 588 endpoints,
+``runs/r15_skew_eco.rst``). The crossings are proved structurally by the
 sign-off's ``crossings`` check against the five schemes of
 ``signoff/nilgiri_xc.toml``, which passed in the same run.
 
@@ -561,21 +565,29 @@ timing matter.
 Open items
 ----------
 
-R14's whole sign-off run and its release run give SIGNOFF PASS in
-``func_a``, ``func_b`` and ``shift``, but the block is not signed off,
-because ``make check-clock`` fails. The items in ``signoff/pending`` that the
-chip sees are:
+R15, the release candidate, gives SIGNOFF PASS in its whole sign-off run,
+with 28 checks passed over ``func_a``, ``func_b`` and ``shift``. R14's
+release run gave SIGNOFF PASS at commit 8fa6acd. The block is still not
+signed off, because ``make check-clock`` fails on R15. The items in
+``signoff/pending`` that the chip sees are:
 
-- The core tree's insertion is 404.1 ps and its skew 92.0 ps at SS in
-  ``func_a`` (R14, ``make check-clock``; 81.8 ps of skew at FF), against 350
-  and 80 ps. The chip's trees are to be balanced to the port register
+- The core tree's insertion at SS is 382.8 ps in ``func_a`` and 378.5 ps in
+  ``func_b`` against 350 ps, at member 4's write register
+  ``word_blocks[73]`` (R15, ``make check-clock``). TT and FF meet the
+  limit, at 301.4 and 260.2 ps in ``func_a``. The skew is now within 80 ps
+  at every corner in both modes, at 70.7, 55.7 and 57.7 ps at SS, TT and FF
+  in ``func_a``. The chip's trees are to be balanced to the port register
   latency above, which already carries this insertion.
 - Sign-off's timer checks no pulse width at a clock gate's clock pin, so
   the mux's gates are judged by ``make check-mux-pulse`` instead (passes on
-  R14 in every mode and corner).
+  R15 in every mode and corner).
 
-Two more weaknesses of these notes:
+Three more weaknesses of these notes:
 
 - The IR figure feeds the grid along every M9 strap, not at bump points, so
   it is the best case for the chip's connection.
 - The shift mode has no timing model, and no capture mode is defined.
+- Hold in ``shift`` at FF has only +1.0 ps in R15's sign-off, on the scan hop
+  out of the register group that the skew ECO moved (member 3's
+  ``word_blocks[161]`` to ``word_blocks[146]``), so the chip's flat scan
+  timing has little hold margin on that path.
