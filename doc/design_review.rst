@@ -82,7 +82,7 @@ First review
        the core clock running.
      - bench ``resets`` (ring reset alone in mid-traffic, no lost block),
        clock switch simulation (``make check-switch``), which passes on the
-       routed R15 netlist (the release candidate) with a shortest core phase
+       routed R15 netlist (the release) with a shortest core phase
        of 444.1 ps over SS, TT and FF, and ``make check-mux-pulse``, which
        passes on R15 in every mode and corner (least margin 373.6 ps).
        Sign-off's timer checks no pulse width at a clock gate's clock pin, so
@@ -118,7 +118,7 @@ First review
        the core path. Clock cells may be SLVT. The trunk runs on M6 and M7
        with an insertion budget by segment.
      - clock skew and insertion script on the first tree, both functional
-       modes, every corner. Open: the routed R15 tree (the release candidate,
+       modes, every corner. Open: the routed R15 tree (the release,
        with the clock ECO and the skew ECO) has 382.8 ps of insertion at SS in
        ``func_a`` and 378.5 ps in ``func_b`` (R14: 404.1 ps, R11: 420.1 ps).
        TT and FF meet 350 ps (``clock_tree`` in ``signoff/pending``).
@@ -129,7 +129,7 @@ First review
      - Falling-edge registers in the RAM wrapper launch the macro inputs, and
        the macro clocks are balanced with the flops.
      - sign-off hold at the macro pins, every corner, and the skew script.
-       R15, the release candidate, meets hold at every corner in every mode,
+       R15, the release, meets hold at every corner in every mode,
        macro pins included (whole sign-off run, ``slack``), with +3.6 ps in
        ``func_a`` and ``func_b`` and +1.0 ps in ``shift``, both at FF. With
        the skew ECO (``runs/r15_skew_eco.rst``) its skew is 70.7 / 55.7 /

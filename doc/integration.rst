@@ -6,7 +6,7 @@ Every copy is the same hardened block, 259.092 x 362.610 um, so whatever
 differs between the copies comes in through pins that the chip ties off.
 
 The views (``make handoff``) and the figures in these notes come from run
-R15's routed database, the release candidate, which is R14's routed database
+R15's routed database, the release, which is R14's routed database
 with the skew ECO (``runs/r15_skew_eco.rst``). The block is not signed off
 (see Open items). A figure taken from another run names that run.
 ``make check-views`` passes on the R15 views in ``func_a`` and ``func_b``, and
@@ -565,8 +565,9 @@ timing matter.
 Open items
 ----------
 
-R15, the release candidate, gives SIGNOFF PASS in its whole sign-off run,
-with 28 checks passed over ``func_a``, ``func_b`` and ``shift``. R14's
+R15, the release, gives SIGNOFF PASS in its whole sign-off run, with 28
+checks passed over ``func_a``, ``func_b`` and ``shift``, and in its release
+run at commit 2524eb4 (29 checks, ``runs/r15_release.rst``). R14's
 release run gave SIGNOFF PASS at commit 8fa6acd. The block is still not
 signed off, because ``make check-clock`` fails on R15. The items in
 ``signoff/pending`` that the chip sees are:

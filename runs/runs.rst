@@ -171,3 +171,21 @@ area is the standard-cell area with taps after the stage.
      - 0
      - 0 router violations
      - R14 and one BUFx12f; skew 70.7 ps, insertion 382.8 ps at SS
+   * - R15 release
+     - 2524eb4
+     - ``signoff run --release`` on R15's frozen folder, SIGNOFF PASS
+     - +2.2 ps (sign-off)
+     - 0
+     - +1.0 ps (sign-off, ``shift``, FF)
+     - 0
+     - 0 router violations
+     - R15; mutants 28 of 30 with the main bench alone
+   * - R16 repeatable place
+     - 9c7096f
+     - place stage without ``optimize_mirroring``, then every later stage (running); a second build in a clean clone
+     - -31.27 ps (flow timer, global route)
+     - -167.8 ps (flow timer, global route)
+     - +9.63 ps (flow timer, FF, global route)
+     - 0
+     - not routed yet
+     - 44,547 um2 with the RAMs (global route); place and tree stages equal by SHA-256 in both builds

@@ -11,37 +11,45 @@ aligned on the overhead multiframe. Configuration and status sit on a register
 ring. The block is one flat level, `nilgiri_xc`, with 16 SRAM macros, on ASAP7
 at 1.125 GHz (SS, 0.63 V, 100 C), in modes `func_a`, `func_b` and `shift`.
 
-![Routed layout](doc/images/r14_final.png)
+![Routed layout](doc/images/r15_final.png)
 
-*Routed layout of run R14, the release database, drawn by
+*Routed layout of run R15, the release database, drawn by
 `scripts/layout_picture.tcl` from its `final.odb`: macro rows on the north
 and south edges, receive port on the west, transmit port on the east.*
 
-**Status: release run SIGNOFF PASS on R14, not signed off.** R14
-(`runs/r14_vt_swap.rst`) is R09's routed layout with the ECO stage's
-repairs and the clock ECO of `flow/eco_clock.tcl`, routed again with no
-router violation, and then the Vt swap stage of `flow/eco_vt.tcl`. Its
-whole sign-off run, `signoff run signoff/nilgiri_xc.toml -D
-flow=build/flow_r14 -j 6 --record` at commit 92d60cc, gave SIGNOFF PASS with
-28 checks passing in `func_a`, `func_b` and `shift`, and wrote its figures
-to `runs/signoff.csv`. The release run on the same database, `signoff run ... --release` at commit 8fa6acd (`runs/r14_release.rst`), gave SIGNOFF PASS with 29 checks, the `record` check among them (R11's release run at e77e72e passed too, `runs/r11_release.rst`). The release commit is 8fa6acd, where
-`make final` builds R14 (`ECO_CLOCK=1` and `ECO_VT=1` are the defaults).
+**Status: release run SIGNOFF PASS on R15, not signed off.** R15
+(`runs/r15_skew_eco.rst`) is R14's routed layout with the skew ECO of
+`flow/eco_skew.tcl`, which gave the farthest loads of member 3's clock root a
+root of their own. R14 in turn is R09's routed layout with the ECO stage's
+repairs, the clock ECO of `flow/eco_clock.tcl` and the Vt swap stage of
+`flow/eco_vt.tcl` (`runs/r14_vt_swap.rst`). R15's whole sign-off run,
+`signoff run signoff/nilgiri_xc.toml -D flow=build/flow_r15 -j 6 --record`,
+gave SIGNOFF PASS with 28 checks passing in `func_a`, `func_b` and `shift`,
+and wrote its figures to `runs/signoff.csv`. The release run on the same
+database, `signoff run ... --release` at commit 2524eb4
+(`runs/r15_release.rst`), gave SIGNOFF PASS with 29 checks, the `record`
+check among them. R14's release run at 8fa6acd and R11's at e77e72e passed
+too (`runs/r14_release.rst`, `runs/r11_release.rst`). The release commit is
+2524eb4, where `ECO_CLOCK=1`, `ECO_VT=1` and `ECO_SKEW=1` are the defaults.
 
 The block is not signed off, because `make check-clock` fails and so
 `make checks` fails. Two items stay open, both in `signoff/pending`:
 
-- **Core clock tree (own target).** R14 has 404.1 ps of insertion and 92.0
-  ps of skew at SS, against 350 and 80 ps (324.9 and 284.3 ps, 79.2 and 81.8
-  ps at TT and FF). The best routed tree is R15's (`runs/r15_skew_eco.rst`),
-  R14 with the skew ECO of `flow/eco_skew.tcl`, which gave the farthest
-  loads of member 3's clock root a root of their own: its skew is 70.7 /
-  55.7 / 57.7 ps at SS / TT / FF, within 80 ps in both modes at every
-  corner, and its insertion 382.8 ps at SS (301.4 and 260.2 ps at TT and
-  FF). Its whole sign-off run gives SIGNOFF PASS too (setup +2.2 ps, hold +1.0 ps in `shift` at FF), but it has had no release run, so R14 stays the release. The farthest sinks lie about 450 um of wire from the PLL
-  pins, which puts the insertion floor near 340 ps at SS.
+- **Core clock tree insertion (own target).** R15's insertion is 382.8 ps
+  at SS in `func_a` (378.5 ps in `func_b`) against 350 ps, at member 4's
+  write register `word_blocks[73]`. TT and FF meet the limit (301.4 and
+  260.2 ps). The skew is within 80 ps in both modes at every corner (70.7 /
+  55.7 / 57.7 ps at SS / TT / FF). The farthest sinks lie about 450 um of
+  wire from the PLL pins, which puts the insertion floor near 340 ps at SS.
+  Six different attempts on the tree and its wires missed, and they are
+  listed in the pending row.
 - **Pulse width at the mux's clock gates (tool item).** Sign-off's timer
   checks no pulse width at a clock gate's clock pin. `make check-mux-pulse`
   stands in and passes on R11, R14 and R15.
+
+R15's hold margin is thin: +1.0 ps in `shift` at FF, on the scan hop from
+member 3's `word_blocks[161]` to `word_blocks[146]`, whose launch moved to
+the skew ECO's new root.
 
 At a release the mutant check counts the main bench alone, so member 3's
 clock gate test enable stuck at 1, which only the pair bench catches, is a
@@ -51,44 +59,47 @@ changes nothing at the pins, and the design check refuses a main bench that
 binds a probe inside the design (`bench/inside`). It therefore stays a
 survivor at a release, within the bar.
 
-`make signoff` from a clean checkout (about 8 h 30 min) has not been run to
-the end. A clean clone at 8fa6acd rebuilt `1_synth.v`, `2_scan.odb`,
-`3_floorplan.odb`, `4_pdn.odb` and `5_1_gpl.odb` identical to R14's by
-SHA-256, but the place stage is not repeatable: three runs of it on the same
-global placement gave three databases that differ only in the orientation of
-two receive flops at the west edge (`u_rx_port.lane_data[8]` and `[84]`, N
-or FN at the same site), so every later stage of a rebuild differs
-slightly from R14's (`runs/r14_release.rst`).
+**Rebuild.** `make` from a clean checkout does not rebuild R15 exactly. The
+place stage's last step, `optimize_mirroring`, gave a few flops another
+orientation from run to run, so R14's placement, and with it R15, cannot be
+built again. The place stage now leaves that step out and repeats by
+SHA-256 at 1, 4 and 8 threads and from a clean clone at another path
+(`runs/r16_repeatable_place.rst`). Every later stage is being built again
+from it as R16. Two R16 builds, one in a clean clone, are equal by SHA-256
+through the tree stage (`6_cts.odb`). Their repaired global routes differ in
+320 bytes of the database, with equal cells, connections, placement and
+guides. R16 has not yet reached the final stage or had a sign-off run, and
+`make signoff` from a clean checkout has not been run to the end.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench on RTL | every run passes | 18 of 18 bench items pass (signoff `bench`), the pair bench among them | R14 whole sign-off run |
-| Coverage | 90% of lines and of branches | 100% of lines, 99.7% of branches, one exclusion | R14 whole sign-off run |
+| Bench on RTL | every run passes | 18 of 18 bench items pass (signoff `bench`), the pair bench among them | R15 whole sign-off run |
+| Coverage | 90% of lines and of branches | 100% of lines, 99.7% of branches, one exclusion | R15 whole sign-off run |
 | Throughput | 2.0 blocks per cycle per member | 2.0 (`bench_blocks_per_cycle`) | bench `workload`, 34c04da |
 | Pull to data | at most 3 cycles | exactly 3, checked on every pull | every bench run |
 | Fill threshold to idle edit | within 4 cycles | held by the bench's window rule | bench `fill` |
-| Mutants caught | 26 of 30, 14 of 20 control | 96.7% (29 of 30), 100% of control (20 of 20); the survivor (a member enable's reset hold one edge shorter) changes nothing seen at the ports or in the specification, argued in `doc/design_review.rst`; member 3's clock gate test pin stuck at 1 is caught by the pair bench's `member_clock_b` run, but survives at a release, where the main bench alone counts (28 of 30 in the release runs) | R14 whole sign-off run |
-| Cells | about 80,000 planned at synthesis (corrected from 50,000), at most 100,000 | 80,140 at synthesis (80,095 buffers and ties aside) with `N_GROUPS` = 2, the lowest legal value; 104,701 placed in the final layout | R14 whole sign-off run (`size`, `placement`) |
-| Setup, SS, `func_a` | 0 at sign-off | +5.4 ps at sign-off (R11: +2.9 ps; R09 before the ECO: -29.6 ps at 34 endpoints) | R14 whole sign-off run, 92d60cc |
-| Setup, SS, `func_b` | 0 | +273.1 ps at sign-off | R14 whole sign-off run |
-| Setup, SS, `shift` | 0 | +474.2 ps at sign-off | R14 whole sign-off run |
-| Hold | 0 | met in every mode at SS, TT and FF: `func_a` +30.0 / +19.5 / +7.0 ps, `func_b` +28.7 / +19.5 / +7.0 ps, `shift` +23.5 / +16.7 / +7.0 ps at SS / TT / FF (R09: -11.7 ps in `shift`) | R14 whole sign-off run |
-| Core skew, insertion | 80 ps, 350 ps | release R14: 92.0 ps, 404.1 ps at SS in `func_a` (79.2 / 81.8 ps and 324.9 / 284.3 ps at TT / FF; `func_b` 92.0 ps, 399.7 ps at SS), routed and extracted (open; R11: 108.0 ps, 420.1 ps; R06: 144.9 ps, 457.0 ps). Best tree R15: skew 70.7 / 55.7 / 57.7 ps at SS / TT / FF (`func_b` 70.7 / 56.0 / 58.3 ps), met; insertion 382.8 / 301.4 / 260.2 ps, open at SS | R14, 8fa6acd, `make check-clock`; R15, `make check-clock ECO_SKEW=1` |
-| SLVT share | at most 25% of cells | 2.47% of the logic cells in the final database | R14, `make check-slvt` |
+| Mutants caught | 26 of 30, 14 of 20 control | 96.7% (29 of 30), 100% of control (20 of 20); the survivor (a member enable's reset hold one edge shorter) changes nothing seen at the ports or in the specification, argued in `doc/design_review.rst`; member 3's clock gate test pin stuck at 1 is caught by the pair bench's `member_clock_b` run, but survives at a release, where the main bench alone counts (28 of 30 in the release runs) | R15 whole sign-off run |
+| Cells | about 80,000 planned at synthesis (corrected from 50,000), at most 100,000 | 80,140 at synthesis (80,095 buffers and ties aside) with `N_GROUPS` = 2, the lowest legal value; 104,702 placed in the final layout | R15 whole sign-off run (`size`, `placement`) |
+| Setup, SS, `func_a` | 0 at sign-off | +2.2 ps at sign-off (R14: +5.4 ps; R09 before the ECO: -29.6 ps at 34 endpoints) | R15 whole sign-off run, 4e3ba26 |
+| Setup, SS, `func_b` | 0 | +274.3 ps at sign-off | R15 whole sign-off run |
+| Setup, SS, `shift` | 0 | +474.2 ps at sign-off | R15 whole sign-off run |
+| Hold | 0 | met in every mode at SS, TT and FF: `func_a` +30.1 / +19.5 / +3.6 ps, `func_b` +30.0 / +19.5 / +3.6 ps, `shift` +21.7 / +15.9 / +1.0 ps at SS / TT / FF (R14: +7.0 ps at FF; R09: -11.7 ps in `shift`) | R15 whole sign-off run |
+| Core skew, insertion | 80 ps, 350 ps | release R15: skew 70.7 / 55.7 / 57.7 ps at SS / TT / FF in `func_a` (`func_b` 70.7 / 56.0 / 58.3 ps), met; insertion 382.8 / 301.4 / 260.2 ps (`func_b` 378.5 / 297.7 / 256.7 ps), open at SS; routed and extracted (R14: 92.0 ps, 404.1 ps at SS; R11: 108.0 ps, 420.1 ps; R06: 144.9 ps, 457.0 ps) | R15, `make check-clock ECO_SKEW=1` (`runs/r15_skew_eco.rst`) |
+| SLVT share | at most 25% of cells | 2.47% of the logic cells in the final database | R15, `make check-slvt` |
 | Outline | rectangle 1:1.4, 46% at start, die at most 93,950 um2 | fixed at die 259.092 x 362.610 um (93,949 um2), core 253.692 x 355.050 um (90,073 um2), 1:1.3995, 46.02% on the frozen netlist | R06 |
 | Signal layers | M1 to M7 | routing layers M2 to M7 set in the database | R03 |
-| Static IR | 3% per rail | 2.27% (15.9 mV), signoff `ir`, static, supplies at the M9 pins | R14 whole sign-off run |
-| Scan | 16 chains | 26,028 scan flops in 16 chains of 1,626 or 1,627 with 9 lock-up latches, shifted through all 16 on the final netlist in 1,755 cycles at 10 ns | R14, 8fa6acd, `make check-scan` |
+| Static IR | 3% per rail | 2.27% (15.9 mV), signoff `ir`, static, supplies at the M9 pins | R15 whole sign-off run |
+| Scan | 16 chains | 26,028 scan flops in 16 chains of 1,626 or 1,627 with 9 lock-up latches, shifted through all 16 on the final netlist in 1,755 cycles at 10 ns | R15, 4e3ba26, `make check-scan` |
 | Member clock gates | one per member | 8 ICG cells behind `xc_clock_gate` | RTL |
-| Clock switch | no phase under 444 ps, within 8 slower cycles | routed SDF, 9 PLL B offsets each way: shortest phase 444.3 / 444.1 / 444.3 ps at SS / TT / FF, switches within 6.69 ns (R06 with the OR3 root: 418.8 ps) | R14, 8fa6acd, `make check-switch` |
-| Mux pulse width | clean pulse-width checks on the mux cells, every mode | sign-off's timer checks none at a clock gate's clock pin (tool item); `make check-mux-pulse` stands in and passes in `func_a`, `func_b` and `shift` at SS, TT and FF, least margin 373.6 ps | R14, 8fa6acd |
-| Slew, capacitance | Liberty's and the SDC's limits | no pin over, every mode and corner (R09: 19 pins over 0.32 ns at SS) | R14 whole sign-off run, `electrical` |
-| Clock pin slew | 60 ps at TT | 56.1 ps worst (R10: 67.6 ps) | R14 whole sign-off run, `clocks` |
-| Port registers | within 5% of the period of the clock mean | held in all 12 mode, clock and corner cases (sign-off's port skew figure 32.3 ps; R11: 61.4 ps) | R14 whole sign-off run, `clocks`; `make port-latency RUN=R14` |
-| Layout rules | the kit's deck | `drc` passes, `lvs` passes (R09: M6.W.3 and M7.W.3 on the trunk's double-width wires) | R14 whole sign-off run |
-| Release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks, the record compared; mutants 28 of 30 with the main bench alone (R11's release run passed too) | R14 release run, 8fa6acd |
+| Clock switch | no phase under 444 ps, within 8 slower cycles | routed SDF, 9 PLL B offsets each way: shortest phase 444.3 / 444.1 / 444.3 ps at SS / TT / FF, switches within 6.69 ns (R06 with the OR3 root: 418.8 ps) | R15, 4e3ba26, `make check-switch` |
+| Mux pulse width | clean pulse-width checks on the mux cells, every mode | sign-off's timer checks none at a clock gate's clock pin (tool item); `make check-mux-pulse` stands in and passes in `func_a`, `func_b` and `shift` at SS, TT and FF, least margin 373.6 ps | R15, 4e3ba26 |
+| Slew, capacitance | Liberty's and the SDC's limits | no pin over, every mode and corner (R09: 19 pins over 0.32 ns at SS) | R15 whole sign-off run, `electrical` |
+| Clock pin slew | 60 ps at TT | 56.1 ps worst (R10: 67.6 ps) | R15 whole sign-off run, `clocks` |
+| Port registers | within 5% of the period of the clock mean | held in all 12 mode, clock and corner cases (sign-off's port skew figure 32.3 ps; R11: 61.4 ps) | R15 whole sign-off run, `clocks`; R15's port latency (`doc/port_latency.rst`) |
+| Layout rules | the kit's deck | `drc` passes, `lvs` passes (R09: M6.W.3 and M7.W.3 on the trunk's double-width wires) | R15 whole sign-off run |
+| Release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks, the record compared; mutants 28 of 30 with the main bench alone (R14's and R11's release runs passed too) | R15 release run, 2524eb4 |
 
 Every figure above comes from the run named beside it, recorded in `runs/`.
 
@@ -142,18 +153,18 @@ of its own. `make final` takes the ECO database (`ECO=0` takes the routed
 one). `ECO_CLOCK=1` adds the clock ECO of `flow/eco_clock.tcl`, and
 `ECO_VT=1` adds `make eco-vt`, a setup repair on the routed and extracted
 database that only swaps cells to a faster threshold voltage of the same
-footprint, so no wire changes. Both together build R14, the release, and
-are the defaults (`ECO_CLOCK=0 ECO_VT=0` builds R11). `ECO_SKEW=1` adds
-`make eco-skew` after them, which gives the latest outlying loads of a clock
-root a root of their own and routes the three changed nets with the ECO
-stage's route loop; it builds R15. Results go to `build/flow/`;
+footprint, so no wire changes. Both together built R14 (`ECO_CLOCK=0
+ECO_VT=0` built R11). `ECO_SKEW=1` adds `make eco-skew` after them, which
+gives the latest outlying loads of a clock root a root of their own and
+routes the changed nets with the ECO stage's route loop. All three are the
+defaults, and with them the flow built R15 on R14's folder. Results go to `build/flow/`;
 `signoff run ... -D flow=FOLDER` judges a database built in another folder.
 
 `make signoff` builds the final database, runs `signoff run
 signoff/nilgiri_xc.toml` and then the project's own checks (`make checks`),
 and fails if either fails. Each check writes its log to `build/flow/logs/`.
 The whole sign-off run of R14 took 3 h at `-j 6` beside another sign-off
-run (R11 alone: 2 h 40 min; R06: 4 h 40 min at `-j 8`), most of it in the nine timing sessions and the three constraint
+run, and R15's release run 2 h 39 min beside two flow runs (R11 alone: 2 h 40 min; R06: 4 h 40 min at `-j 8`), most of it in the nine timing sessions and the three constraint
 audits, which run one after another.
 
 | Target | Own check on the final netlist and database |
@@ -175,13 +186,13 @@ model of `func_a` and of `func_b` for each of SS, TT and FF, the SPEF of each
 corner, and the SDC of each mode as the timer read it, with the source
 constraints. `make check-views` reads the LEF and each Liberty model into
 OpenROAD with a wrapper of two copies of the block and times every port in
-each mode and corner; it passes on R14's views (and on R11's), and its tests build bad
+each mode and corner; it passes on R15's views (and on R14's and R11's), and its tests build bad
 copies of the views and see it fail (`make test-check-views`). The parasitics are extracted
 from the routed database (`make parasitics`), and each timing view is written
 in an OpenROAD session with only its corner loaded. The kit has one set of
 extraction rules, so the three SPEF files hold the same wire parasitics.
 
-`make port-latency RUN=R14` measures the clock arrival at the port registers
+`make port-latency RUN=R15` measures the clock arrival at the port registers
 of `func_a` and `func_b` at SS, TT and FF on the routed database and writes
 `doc/port_latency.rst`, the latency that the integration notes publish for the
 neighbours' clock trees. RUN names the run that built `build/flow/final.odb`.
