@@ -138,6 +138,7 @@ eco-vt: eco
 # The skew ECO gives the latest outlying loads of a clock root a root of
 # their own (flow/eco_skew.tcl) on the Vt swap stage's database, and routes
 # the changed nets with the ECO stage's route loop in the folder eco_skew/.
+# With no such loads it passes the database on unchanged.
 # It runs with ECO_SKEW=1, the release's setting (R15); ECO_SKEW=0 builds R14.
 ECO_SKEW ?= 1
 SKEW_DIR = $(FLOW_DIR)/eco_skew
@@ -147,7 +148,7 @@ eco-skew: eco-vt
 		$(FLOW_DIR)/8_eco_vt.odb $(FLOW_DIR)/reports/8_eco.spef \
 		--outputs $(SKEW_DIR)/8_eco.odb $(SKEW_DIR)/reports/8_eco.spef \
 		$(COMMON_SETTINGS) \
-		-- sh -c '$(RUN_OPENROAD) flow/eco_skew.tcl && FLOW_DIR=$(SKEW_DIR) $(RUN_OPENROAD) flow/eco_route.tcl'
+		-- sh -c '$(RUN_OPENROAD) flow/eco_skew.tcl && { test -f $(SKEW_DIR)/8_eco.odb || FLOW_DIR=$(SKEW_DIR) $(RUN_OPENROAD) flow/eco_route.tcl; }'
 
 # The final stage takes the ECO stage's database, the Vt swap stage's with
 # ECO_VT=1, or the skew ECO's with ECO_SKEW=1; ECO=0 takes the routed

@@ -34,6 +34,7 @@ source [file dirname [info script]]/eco_common.tcl
 set source_db $flow_dir/8_eco_vt.odb
 set spef $flow_dir/reports/8_eco.spef
 set work_dir $flow_dir/eco_skew
+file delete -force $work_dir/8_eco.odb $work_dir/reports/8_eco.spef
 read_stage_db $source_db
 set block [ord::get_db_block]
 set stage_start [clock seconds]
@@ -163,8 +164,17 @@ if {$skew_dry_run} {
   puts "Skew ECO: dry run, nothing changed"
   exit
 }
+# NOTHING TO MOVE
+# Where no late group qualifies, the Vt swap stage's database and its
+# extraction pass on unchanged and make check-clock judges the tree. R16's
+# tree read 80.4 ps here, with the derates, and moved nothing, and
+# check-clock then read 76.6 ps of skew at SS (runs/r16_repeatable_place.rst).
 if {![llength $moves]} {
-  error "Skew ECO: no late group to move"
+  puts "Skew ECO: no late group to move, $source_db passes on unchanged"
+  file mkdir $work_dir/reports
+  file copy -force $source_db $work_dir/8_eco.odb
+  file copy -force $spef $work_dir/reports/8_eco.spef
+  exit
 }
 
 # EDITS
