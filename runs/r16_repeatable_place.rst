@@ -84,5 +84,129 @@ Rebuild
 -------
 
 R16 is ``THREADS=8 make final`` at 9c7096f on the unchanged
-``5_1_gpl.odb``: the tree, global and detailed route, the ECO stage, the
-Vt swap and the skew ECO, all built again from the new placement.
+``5_1_gpl.odb``. The tree, global and detailed route, the ECO stage and the
+Vt swap were all built again from the new placement. A second build, R16b,
+ran the same command in a fresh clone of 9c7096f with its own ``build/``
+folder, from synthesis on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - R16 and R16b
+   * - ``1_synth.v`` to ``5_1_gpl.odb``
+     - equal by SHA-256, and equal to R14's
+   * - ``5_place.odb``, ``scan_chains_place.txt``
+     - equal
+   * - ``6_cts.odb``, ``scan_chains.txt``
+     - equal
+   * - ``7_0_grt_unrepaired.odb``
+     - equal
+   * - ``7_1_grt.odb``, ``7_2_grt.odb``, ``7_route.odb``
+     - 320 bytes differ. Every cell's master, place and orientation, every
+       net's pins and rule, and every net's guides are equal, and so are the
+       stage logs apart from run times.
+
+The 320 bytes are lists of object numbers inside the database, which come
+out in another order after the global route stage's repairs. They did not
+change the detailed route. Whether they change the ECO stage, which adds
+and removes cells, is not known yet: R16b's ECO stage was stopped by
+mistake and started again, and had not finished when this record was
+written.
+
+Flow timer figures, ``func_a`` at SS for setup and at FF for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R09 / R14
+     - R16
+   * - Tree
+     - -10.9 / +10.0 ps, 1,610 hold buffers
+     - -10.93 / +10.04 ps, 1,610 hold buffers
+   * - Global route, after repair
+     - +0.14 / +9.92 ps
+     - -31.27 / +9.63 ps, two endpoints left
+   * - Detailed route
+     - 0 router violations
+     - 0 router violations
+   * - ECO stage, on the extracted route
+     - -29.6 ps at sign-off before it
+     - -59.95 ps before, -22.53 / +7.37 ps after its route
+   * - Vt swap
+     - +5.40 / +7.88 ps
+     - +5.00 / +7.37 ps, 20 cells swapped
+
+On R16 the clock ECO took out 10 delay buffers (R14: 4). The skew ECO
+stage found its spread at 80.4 ps with the derates (323.1 to 403.5 ps at
+SS) against its 75 ps window. The late sinks were member 6's falling-edge
+RAM registers and eleven single-load delay buffers of member 6, each group
+either more than a quarter of its root's loads or sharing a load with
+on-time sinks, so nothing qualified and the stage stopped the build
+("no late group to move"). ``make check-clock ECO_SKEW=0``, on the Vt swap
+stage's database, then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Insertion
+     - Skew
+   * - ``func_a`` SS / TT / FF
+     - 384.3 / 302.2 / 258.9 ps
+     - 76.6 / 64.6 / 58.3 ps
+   * - ``func_b`` SS / TT / FF
+     - 380.1 / 298.2 / 254.9 ps
+     - 76.7 / 64.7 / 58.3 ps
+
+So the skew of R16 is within 80 ps without the skew ECO, and the insertion
+misses at SS as in R15 (382.8 ps), at member 6's RAM write registers.
+Commit 2909b20 lets the skew ECO stage pass the database on unchanged where
+no late group qualifies, so that ``make final`` completes with the
+release's settings.
+
+Own checks
+----------
+
+``THREADS=8 make check-clock`` at 2909b20 (the skew ECO stage passed the Vt
+swap stage's database on unchanged, so ``final.odb`` equals
+``8_eco_vt.odb`` by SHA-256) gave the figures above, and ``make -k
+check-scan check-reset check-switch check-mux-pulse check-slvt
+check-floorplan`` then ran on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R15
+     - R16
+   * - ``check-clock``
+     - fail, insertion 382.8 ps at SS, skew 70.7 ps
+     - fail, insertion 384.3 ps at SS, skew 76.6 ps
+   * - ``check-scan``
+     - pass, 1,755 shift cycles
+     - pass, 16 chains, 26,028 flops, 1,755 shift cycles
+   * - ``check-reset``
+     - pass
+     - pass
+   * - ``check-switch``, shortest phase SS / TT / FF
+     - 444.3 / 444.1 / 444.3 ps
+     - 444.4 / 444.2 / 444.3 ps, switches within 6.69 ns
+   * - ``check-mux-pulse``, least margin
+     - 373.6 ps
+     - 373.6 ps
+   * - ``check-slvt``
+     - 2.47%
+     - 2.77%
+   * - ``check-floorplan``
+     - pass, 16 of 16
+     - pass, 16 of 16
+
+R16 has had no sign-off run, and its views were not written. The next step
+is a whole sign-off run with ``--record`` on R16; R16 can replace R15 as the
+release only after that and a release run.
+
+.. image:: ../doc/images/r16_final.png
+
+*R16's final database, drawn by ``scripts/layout_picture.tcl``.*

@@ -181,11 +181,11 @@ area is the standard-cell area with taps after the stage.
      - 0 router violations
      - R15; mutants 28 of 30 with the main bench alone
    * - R16 repeatable place
-     - 9c7096f
-     - place stage without ``optimize_mirroring``, then every later stage (running); a second build in a clean clone
-     - -31.27 ps (flow timer, global route)
-     - -167.8 ps (flow timer, global route)
-     - +9.63 ps (flow timer, FF, global route)
+     - 9c7096f, 2909b20
+     - place stage without ``optimize_mirroring``, then every later stage to final; a second build in a clean clone, equal through the tree stage; own checks
+     - +5.00 ps (flow timer, extracted, after the Vt swap)
      - 0
-     - not routed yet
-     - 44,547 um2 with the RAMs (global route); place and tree stages equal by SHA-256 in both builds
+     - +7.37 ps (flow timer, FF)
+     - 0
+     - 0 router violations
+     - R14's flow from a repeatable placement; skew 76.6 ps, insertion 384.3 ps at SS without the skew ECO, which found nothing to move

@@ -64,12 +64,20 @@ place stage's last step, `optimize_mirroring`, gave a few flops another
 orientation from run to run, so R14's placement, and with it R15, cannot be
 built again. The place stage now leaves that step out and repeats by
 SHA-256 at 1, 4 and 8 threads and from a clean clone at another path
-(`runs/r16_repeatable_place.rst`). Every later stage is being built again
-from it as R16. Two R16 builds, one in a clean clone, are equal by SHA-256
-through the tree stage (`6_cts.odb`). Their repaired global routes differ in
-320 bytes of the database, with equal cells, connections, placement and
-guides. R16 has not yet reached the final stage or had a sign-off run, and
-`make signoff` from a clean checkout has not been run to the end.
+(`runs/r16_repeatable_place.rst`). R16 is the whole flow built again from
+it with `THREADS=8 make final`:
+
+- A second build in a clean clone is equal by SHA-256 through the tree
+  stage. From the global route stage's repairs on, the two databases differ
+  in 320 bytes of internal ordering, with equal cells, places, connections,
+  guides and logs, through the detailed route.
+- R16's tree meets skew without the skew ECO (76.6 / 64.6 / 58.3 ps at SS /
+  TT / FF), and its insertion misses at SS as R15's does (384.3 ps). The
+  skew ECO found nothing to move on it, and it now passes the database on
+  unchanged in that case (commit 2909b20).
+- R16 has had no sign-off run. `make signoff` from a clean checkout has not
+  been run to the end, so the release's figures are not yet shown to
+  rebuild.
 
 ## Targets and results
 
