@@ -106,13 +106,18 @@ folder, from synthesis on.
      - 320 bytes differ. Every cell's master, place and orientation, every
        net's pins and rule, and every net's guides are equal, and so are the
        stage logs apart from run times.
+   * - ``8_eco.odb``, ``8_eco_vt.odb``
+     - 305 bytes of ``8_eco_vt.odb`` differ, cells and connections equal;
+       the SPEF files differ only in their date; the Vt swap lists are equal
 
 The 320 bytes are lists of object numbers inside the database, which come
-out in another order after the global route stage's repairs. They did not
-change the detailed route. Whether they change the ECO stage, which adds
-and removes cells, is not known yet: R16b's ECO stage was stopped by
-mistake and started again, and had not finished when this record was
-written.
+out in another order after the global route stage's repairs. They changed
+neither the detailed route nor the ECO stages. R16b's ECO stage (stopped by
+mistake once and run again from its start) and Vt swap stage gave the same
+logs apart from run times, the same Vt swap list, and extracted parasitics
+(``7_route.spef``, ``8_eco.spef``) that differ only in the ``*DATE`` line.
+Their ``8_eco_vt.odb`` files differ in 305 bytes, with equal cells, places,
+orientations, connections and rules.
 
 Flow timer figures, ``func_a`` at SS for setup and at FF for hold:
 

@@ -69,8 +69,9 @@ it with `THREADS=8 make final`:
 
 - A second build in a clean clone is equal by SHA-256 through the tree
   stage. From the global route stage's repairs on, the two databases differ
-  in 320 bytes of internal ordering, with equal cells, places, connections,
-  guides and logs, through the detailed route.
+  in about 300 bytes of internal ordering, with equal cells, places,
+  connections, guides and logs, and equal extracted parasitics after the
+  detailed route and after the ECO stage, through the Vt swap stage.
 - R16's tree meets skew without the skew ECO (76.6 / 64.6 / 58.3 ps at SS /
   TT / FF), and its insertion misses at SS as R15's does (384.3 ps). The
   skew ECO found nothing to move on it, and it now passes the database on
