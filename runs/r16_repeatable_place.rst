@@ -208,9 +208,35 @@ check-floorplan`` then ran on the same database:
      - pass, 16 of 16
      - pass, 16 of 16
 
-R16 has had no sign-off run, and its views were not written. The next step
-is a whole sign-off run with ``--record`` on R16; R16 can replace R15 as the
-release only after that and a release run.
+Sign-off timing
+---------------
+
+R16's final files were copied to ``build/flow_r16`` (``final.odb``
+``1d114a92...``) and timed alone::
+
+    signoff run signoff/nilgiri_xc.toml -D flow=build/flow_r16 --only slack,electrical \
+        -j 8 --out build/signoff_r16_slack
+
+It ran from 08:52 to 09:30 UTC. ``electrical`` passes. ``slack`` fails on
+hold at the receive inputs::
+
+    FAIL  slack        68 of 72 items passed, 2282 s
+      fail hold/func_a/TT: -0.000448 ns (at least 0), rx_data[672] to u_rx_port.lane_data[672]$_DFF_P_/D; 1 of 28538 endpoints miss
+      fail hold/func_a/FF: -0.006601 ns (at least 0), rx_data[672] to u_rx_port.lane_data[672]$_DFF_P_/D; 38 of 28538 endpoints miss
+      fail hold/func_b/FF: -0.006528 ns (at least 0), rx_data[672] to u_rx_port.lane_data[672]$_DFF_P_/D; 33 of 28538 endpoints miss
+      fail hold/shift/FF: -0.005922 ns (at least 0), rx_data[672] to u_rx_port.lane_data[672]$_DFF_P_/D; 16 of 54564 endpoints miss
+
+Setup is met in every mode (+4.9 ps in ``func_a`` at SS). The worst hold
+path is a receive register on the west-south shared leaf, clocked at
+263.6 ps at FF, whose input delay counts from the port registers' mean
+arrival. R15 met hold there (+3.6 ps at FF). The flow timer read +7.37 ps
+of hold, so it does not see these port paths as sign-off does. On R16 the
+clock ECO took out 10 delay buffers where R14's took out 4, which may have
+moved the port registers' mean; the cause was not traced in this session.
+
+R16 therefore cannot replace R15 as the release yet. It needs a hold
+repair on these receive inputs, then a whole sign-off run with ``--record``
+and a release run. Its views were not written.
 
 .. image:: ../doc/images/r16_final.png
 

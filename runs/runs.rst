@@ -182,7 +182,7 @@ area is the standard-cell area with taps after the stage.
      - R15; mutants 28 of 30 with the main bench alone
    * - R16 repeatable place
      - 9c7096f, 2909b20
-     - place stage without ``optimize_mirroring``, then every later stage to final; a second build in a clean clone, equal through the tree stage; own checks
+     - place stage without ``optimize_mirroring``, then every later stage to final; a second build in a clean clone, equal through the tree stage; own checks; sign-off ``slack`` fails (hold -6.6 ps at 38 receive inputs, FF)
      - +5.00 ps (flow timer, extracted, after the Vt swap)
      - 0
      - +7.37 ps (flow timer, FF)

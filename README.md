@@ -76,9 +76,11 @@ it with `THREADS=8 make final`:
   TT / FF), and its insertion misses at SS as R15's does (384.3 ps). The
   skew ECO found nothing to move on it, and it now passes the database on
   unchanged in that case (commit 2909b20).
-- R16 has had no sign-off run. `make signoff` from a clean checkout has not
-  been run to the end, so the release's figures are not yet shown to
-  rebuild.
+- Sign-off timing on R16 alone (`--only slack,electrical`) meets setup
+  (+4.9 ps) but misses hold at 38 receive inputs by up to 6.6 ps at FF
+  (`rx_data[672]`), which R15 meets. R16 has had no whole sign-off run.
+  `make signoff` from a clean checkout has not been run to the end, so the
+  release's figures are not yet shown to rebuild.
 
 ## Targets and results
 
