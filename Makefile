@@ -18,7 +18,7 @@ SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl) /opt/signoff/sdc.tcl
 COMMON_SETTINGS = --setting FLOW_DIR=$(FLOW_DIR) --setting FLOW_CORNER=$(FLOW_CORNER) \
 	--setting DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: all synth scan floorplan pdn gpl place place-report cts grt grt-shift route eco eco-vt eco-skew final signoff bench ci ci-flow synth-timing clean \
+.PHONY: all synth scan floorplan pdn gpl place place-report cts grt grt-shift route eco eco-vt eco-skew eco-hold final signoff bench ci ci-flow synth-timing clean \
 	checks check-scan check-reset check-switch check-mux-pulse check-clock check-slvt
 
 all: place
@@ -150,22 +150,57 @@ eco-skew: eco-vt
 		$(COMMON_SETTINGS) \
 		-- sh -c '$(RUN_OPENROAD) flow/eco_skew.tcl && { test -f $(SKEW_DIR)/8_eco.odb || FLOW_DIR=$(SKEW_DIR) $(RUN_OPENROAD) flow/eco_route.tcl; }'
 
-# The final stage takes the ECO stage's database, the Vt swap stage's with
-# ECO_VT=1, or the skew ECO's with ECO_SKEW=1; ECO=0 takes the routed
-# database as it is.
+# The stage before the hold ECO: the ECO stage's database, the Vt swap
+# stage's with ECO_VT=1, or the skew ECO's with ECO_SKEW=1.
+ifeq ($(ECO_SKEW),1)
+PRE_HOLD_STAGE = eco-skew
+PRE_HOLD_SOURCE = $(SKEW_DIR)/8_eco.odb
+PRE_HOLD_SPEF = $(SKEW_DIR)/reports/8_eco.spef
+else ifeq ($(ECO_VT),1)
+PRE_HOLD_STAGE = eco-vt
+PRE_HOLD_SOURCE = $(FLOW_DIR)/8_eco_vt.odb
+PRE_HOLD_SPEF = $(FLOW_DIR)/reports/8_eco.spef
+else
+PRE_HOLD_STAGE = eco
+PRE_HOLD_SOURCE = $(FLOW_DIR)/8_eco.odb
+PRE_HOLD_SPEF = $(FLOW_DIR)/reports/8_eco.spef
+endif
+
+# The hold ECO (flow/eco_hold.tcl) repairs hold in func_a in a session that
+# loads the fast corner alone and reads the wires before the SDC, as
+# sign-off times it, and routes what it changed with the ECO stage's route
+# loop in the folder eco_hold/. Where every hold endpoint has the margin, the
+# database passes on unchanged. The routed result is then reported at FF in
+# each mode, at TT in func_a and at SS in func_a; the stage fails on a hold
+# miss at FF or TT or a setup miss at SS. ECO_HOLD=1 is the setting from R17
+# on; ECO_HOLD=0 builds R16.
+ECO_HOLD ?= 1
+ECO_HOLD_MARGIN ?= 5
+HOLD_DIR = $(FLOW_DIR)/eco_hold
+HOLD_REPORT = ECO_HOLD_REPORT=1 ECO_HOLD_MODE=$$mode FLOW_CORNER=$$corner $(RUN_OPENROAD) flow/eco_hold.tcl
+eco-hold: $(PRE_HOLD_STAGE)
+	$(STAGE) eco_hold --inputs flow/eco_hold.tcl flow/eco_common.tcl flow/eco_route.tcl flow/setup.tcl flow/config.mk \
+		$(SDC_FILES) $(PRE_HOLD_SOURCE) $(PRE_HOLD_SPEF) \
+		--outputs $(HOLD_DIR)/8_eco.odb $(HOLD_DIR)/reports/8_eco.spef \
+		$(COMMON_SETTINGS) --setting ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		--setting ECO_HOLD_SOURCE=$(PRE_HOLD_SOURCE) --setting ECO_HOLD_SPEF=$(PRE_HOLD_SPEF) \
+		-- sh -c 'FLOW_CORNER=FF $(RUN_OPENROAD) flow/eco_hold.tcl && \
+		{ test -f $(HOLD_DIR)/8_eco.odb || FLOW_DIR=$(HOLD_DIR) $(RUN_OPENROAD) flow/eco_route.tcl; } && \
+		for run in func_a:FF func_b:FF shift:FF func_a:TT func_a:SS; do \
+		mode=$${run%:*}; corner=$${run#*:}; $(HOLD_REPORT) || exit 1; done'
+
+# The final stage takes the hold ECO's database with ECO_HOLD=1, or the one
+# before it (above); ECO=0 takes the routed database as it is.
 ECO ?= 1
 ifeq ($(ECO),0)
 FINAL_STAGE = route
 FINAL_SOURCE = $(FLOW_DIR)/7_route.odb
-else ifeq ($(ECO_SKEW),1)
-FINAL_STAGE = eco-skew
-FINAL_SOURCE = $(SKEW_DIR)/8_eco.odb
-else ifeq ($(ECO_VT),1)
-FINAL_STAGE = eco-vt
-FINAL_SOURCE = $(FLOW_DIR)/8_eco_vt.odb
+else ifeq ($(ECO_HOLD),1)
+FINAL_STAGE = eco-hold
+FINAL_SOURCE = $(HOLD_DIR)/8_eco.odb
 else
-FINAL_STAGE = eco
-FINAL_SOURCE = $(FLOW_DIR)/8_eco.odb
+FINAL_STAGE = $(PRE_HOLD_STAGE)
+FINAL_SOURCE = $(PRE_HOLD_SOURCE)
 endif
 
 final: $(FINAL_STAGE)
