@@ -410,14 +410,7 @@ foreach rule [$block getNonDefaultRules] {
 }
 puts "ECO: $trunk_nets_changed trunk nets take a rule of minimum width"
 
-set released 0
-dict for {net_name flag} $changed_nets {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr released
-  }
-}
+set released [release_net_wires [dict keys $changed_nets]]
 puts "ECO: [join [lmap {change count} $change_count {list $count $change}] {, }] cells, [dict size $changed_nets] nets changed, $released of them with their wires taken out"
 
 # The hold buffers of R05's trial left an overflow of one on M2, which the

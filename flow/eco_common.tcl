@@ -1,5 +1,6 @@
-# Steps that the ECO stage (flow/eco.tcl) and the skew ECO stage
-# (flow/eco_skew.tcl) share on a routed database.
+# Steps that the ECO stage (flow/eco.tcl), the skew ECO stage
+# (flow/eco_skew.tcl) and the hold ECO stage (flow/eco_hold.tcl) share on a
+# routed database.
 
 # Every placed cell is locked before the edits, so that a legalisation moves
 # only the new and resized cells that a stage frees. Returns the names of
@@ -33,4 +34,20 @@ proc start_eco_global_route {} {
   set_global_routing_layer_adjustment M2-M7 0.25
   set_routing_layers -signal M2-M7 -clock M6-M7
   global_route -start_incremental
+}
+
+# Takes the wires off the named nets that have them, so that the ECO route
+# loop (flow/eco_route.tcl) routes them again; special nets keep theirs.
+# Returns how many nets lost their wires.
+proc release_net_wires {net_names} {
+  set block [ord::get_db_block]
+  set released 0
+  foreach net_name $net_names {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  return $released
 }

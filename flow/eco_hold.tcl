@@ -31,13 +31,8 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/eco_common.tcl
 set work_dir $flow_dir/eco_hold
-set mode func_a
-if {[info exists ::env(ECO_HOLD_MODE)]} {
-  set mode $::env(ECO_HOLD_MODE)
-}
-set margin 5.0
-if {[info exists ::env(ECO_HOLD_MARGIN)]} {
-  set margin $::env(ECO_HOLD_MARGIN)
+foreach {name variable default} {mode ECO_HOLD_MODE func_a margin ECO_HOLD_MARGIN 5.0} {
+  set $name [expr {[info exists ::env($variable)] ? $::env($variable) : $default}]
 }
 set report_only [expr {[info exists ::env(ECO_HOLD_REPORT)] && $::env(ECO_HOLD_REPORT)}]
 if {$report_only} {
@@ -161,14 +156,7 @@ detailed_placement
 unlock_cells $locked_cells
 check_placement
 
-set released 0
-dict for {net_name flag} $changed_nets {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr released
-  }
-}
+set released [release_net_wires [dict keys $changed_nets]]
 puts "Hold ECO: [dict size $changed_nets] nets changed, $released of them with their wires taken out"
 global_route -end_incremental -allow_congestion -verbose
 

@@ -222,14 +222,7 @@ detailed_placement
 unlock_cells $locked_cells
 check_placement
 
-set released 0
-dict for {net_name flag} $changed_nets {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr released
-  }
-}
+set released [release_net_wires [dict keys $changed_nets]]
 puts "Skew ECO: [llength $moves] roots added, [dict size $changed_nets] nets changed, $released of them with their wires taken out"
 global_route -end_incremental -allow_congestion -verbose
 
