@@ -189,3 +189,12 @@ area is the standard-cell area with taps after the stage.
      - 0
      - 0 router violations
      - R14's flow from a repeatable placement; skew 76.6 ps, insertion 384.3 ps at SS without the skew ECO, which found nothing to move
+   * - R17 hold ECO
+     - ac97a2d, 9bcbf29
+     - hold ECO stage (``flow/eco_hold.tcl``) on R16's routed database, timed at FF alone with the wires read before the SDC, then final; whole sign-off run SIGNOFF PASS (28 checks, recorded); own checks pass except ``check-clock``; clean-clone rebuilds equal in logs, extraction and GDS geometry
+     - +4.8 ps (sign-off)
+     - 0
+     - +5.1 ps (sign-off, ``func_b``, FF)
+     - 0
+     - 0 router violations
+     - R16 with 211 hold buffers on receive inputs; skew 76.6 ps, insertion 384.3 ps at SS

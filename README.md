@@ -17,7 +17,8 @@ at 1.125 GHz (SS, 0.63 V, 100 C), in modes `func_a`, `func_b` and `shift`.
 `scripts/layout_picture.tcl` from its `final.odb`: macro rows on the north
 and south edges, receive port on the west, transmit port on the east.*
 
-**Status: release run SIGNOFF PASS on R15, not signed off.** R15
+**Status: release run SIGNOFF PASS on R15, whole run SIGNOFF PASS on R17,
+which `make` rebuilds; not signed off.** R15
 (`runs/r15_skew_eco.rst`) is R14's routed layout with the skew ECO of
 `flow/eco_skew.tcl`, which gave the farthest loads of member 3's clock root a
 root of their own. R14 in turn is R09's routed layout with the ECO stage's
@@ -65,22 +66,27 @@ orientation from run to run, so R14's placement, and with it R15, cannot be
 built again. The place stage now leaves that step out and repeats by
 SHA-256 at 1, 4 and 8 threads and from a clean clone at another path
 (`runs/r16_repeatable_place.rst`). R16 is the whole flow built again from
-it with `THREADS=8 make final`:
+it; its tree meets skew without the skew ECO (76.6 / 64.6 / 58.3 ps at SS /
+TT / FF), but sign-off's timing missed hold at 38 receive inputs by up to
+6.6 ps at FF, which the flow's two-scene ECO sessions did not see.
 
-- A second build in a clean clone is equal by SHA-256 through the tree
-  stage. From the global route stage's repairs on, the two databases differ
-  in about 300 bytes of internal ordering, with equal cells, places,
-  connections, guides and logs, and equal extracted parasitics after the
-  detailed route and after the ECO stage, through the Vt swap stage.
-- R16's tree meets skew without the skew ECO (76.6 / 64.6 / 58.3 ps at SS /
-  TT / FF), and its insertion misses at SS as R15's does (384.3 ps). The
-  skew ECO found nothing to move on it, and it now passes the database on
-  unchanged in that case (commit 2909b20).
-- Sign-off timing on R16 alone (`--only slack,electrical`) meets setup
-  (+4.9 ps) but misses hold at 38 receive inputs by up to 6.6 ps at FF
-  (`rx_data[672]`), which R15 meets. R16 has had no whole sign-off run.
-  `make signoff` from a clean checkout has not been run to the end, so the
-  release's figures are not yet shown to rebuild.
+R17 (`runs/r17_hold_eco.rst`) is what `make final` builds now:
+
+- The hold ECO stage (`flow/eco_hold.tcl`, `ECO_HOLD=1`) times the routed
+  database as sign-off does, at FF alone with the wires read before the
+  SDC, repairs hold to 5 ps (211 buffers on receive inputs) and routes the
+  changed nets.
+- Its whole sign-off run, `signoff run signoff/nilgiri_xc.toml -D
+  flow=build/flow_r17 -j 8 --record` at ac97a2d, gave SIGNOFF PASS with 28
+  checks in `func_a`, `func_b` and `shift`, and wrote `runs/signoff.csv`:
+  setup +4.8 ps, hold +5.1 ps at worst (`func_b`, FF) and +5.4 ps in
+  `shift`, clock pin slew 54.4 ps, IR 2.31%, 180.5 mW, mutants 29 of 30.
+- Two builds in a clean clone from R16's stages (at ac97a2d, and at
+  9bcbf29 from the ECO stage on) give the same logs and extracted
+  parasitics as R17 and a GDS equal in geometry; their databases differ
+  from R17's in about 300 bytes of internal ordering.
+- `make check-clock` fails on R17 as on R15 (insertion 384.3 ps at SS).
+  R17 has had no release run yet, so R15 stays the release.
 
 ## Targets and results
 
@@ -93,11 +99,11 @@ it with `THREADS=8 make final`:
 | Fill threshold to idle edit | within 4 cycles | held by the bench's window rule | bench `fill` |
 | Mutants caught | 26 of 30, 14 of 20 control | 96.7% (29 of 30), 100% of control (20 of 20); the survivor (a member enable's reset hold one edge shorter) changes nothing seen at the ports or in the specification, argued in `doc/design_review.rst`; member 3's clock gate test pin stuck at 1 is caught by the pair bench's `member_clock_b` run, but survives at a release, where the main bench alone counts (28 of 30 in the release runs) | R15 whole sign-off run |
 | Cells | about 80,000 planned at synthesis (corrected from 50,000), at most 100,000 | 80,140 at synthesis (80,095 buffers and ties aside) with `N_GROUPS` = 2, the lowest legal value; 104,702 placed in the final layout | R15 whole sign-off run (`size`, `placement`) |
-| Setup, SS, `func_a` | 0 at sign-off | +2.2 ps at sign-off (R14: +5.4 ps; R09 before the ECO: -29.6 ps at 34 endpoints) | R15 whole sign-off run, 4e3ba26 |
+| Setup, SS, `func_a` | 0 at sign-off | R17: +4.8 ps at sign-off (whole run); R15: +2.2 ps at sign-off (R14: +5.4 ps; R09 before the ECO: -29.6 ps at 34 endpoints) | R15 whole sign-off run, 4e3ba26 |
 | Setup, SS, `func_b` | 0 | +274.3 ps at sign-off | R15 whole sign-off run |
 | Setup, SS, `shift` | 0 | +474.2 ps at sign-off | R15 whole sign-off run |
-| Hold | 0 | met in every mode at SS, TT and FF: `func_a` +30.1 / +19.5 / +3.6 ps, `func_b` +30.0 / +19.5 / +3.6 ps, `shift` +21.7 / +15.9 / +1.0 ps at SS / TT / FF (R14: +7.0 ps at FF; R09: -11.7 ps in `shift`) | R15 whole sign-off run |
-| Core skew, insertion | 80 ps, 350 ps | release R15: skew 70.7 / 55.7 / 57.7 ps at SS / TT / FF in `func_a` (`func_b` 70.7 / 56.0 / 58.3 ps), met; insertion 382.8 / 301.4 / 260.2 ps (`func_b` 378.5 / 297.7 / 256.7 ps), open at SS; routed and extracted (R14: 92.0 ps, 404.1 ps at SS; R11: 108.0 ps, 420.1 ps; R06: 144.9 ps, 457.0 ps) | R15, `make check-clock ECO_SKEW=1` (`runs/r15_skew_eco.rst`) |
+| Hold | 0 | R17 (whole run): met in every mode at SS, TT and FF, `func_a` +15.0 / +7.3 / +5.6 ps, `func_b` +16.3 / +7.9 / +5.1 ps, `shift` +15.6 / +8.0 / +5.4 ps (R16: -6.6 ps at FF at 38 receive inputs); R15: met in every mode at SS, TT and FF: `func_a` +30.1 / +19.5 / +3.6 ps, `func_b` +30.0 / +19.5 / +3.6 ps, `shift` +21.7 / +15.9 / +1.0 ps at SS / TT / FF (R14: +7.0 ps at FF; R09: -11.7 ps in `shift`) | R17 whole sign-off run, ac97a2d; R15 whole sign-off run |
+| Core skew, insertion | 80 ps, 350 ps | R17: skew 76.6 / 64.6 / 58.3 ps, insertion 384.3 / 302.2 / 258.9 ps at SS / TT / FF in `func_a` (`func_b` 76.7 / 64.7 / 58.3 ps and 380.1 / 298.2 / 254.9 ps), insertion open at SS (`make check-clock`, `runs/r17_hold_eco.rst`); release R15: skew 70.7 / 55.7 / 57.7 ps at SS / TT / FF in `func_a` (`func_b` 70.7 / 56.0 / 58.3 ps), met; insertion 382.8 / 301.4 / 260.2 ps (`func_b` 378.5 / 297.7 / 256.7 ps), open at SS; routed and extracted (R14: 92.0 ps, 404.1 ps at SS; R11: 108.0 ps, 420.1 ps; R06: 144.9 ps, 457.0 ps) | R15, `make check-clock ECO_SKEW=1` (`runs/r15_skew_eco.rst`) |
 | SLVT share | at most 25% of cells | 2.47% of the logic cells in the final database | R15, `make check-slvt` |
 | Outline | rectangle 1:1.4, 46% at start, die at most 93,950 um2 | fixed at die 259.092 x 362.610 um (93,949 um2), core 253.692 x 355.050 um (90,073 um2), 1:1.3995, 46.02% on the frozen netlist | R06 |
 | Signal layers | M1 to M7 | routing layers M2 to M7 set in the database | R03 |
@@ -153,7 +159,7 @@ It runs the model and check tests, `signoff run signoff/nilgiri_xc.toml --only
 lock,design,bench,coverage,mutants`, and the flow through global placement
 with `scripts/check_floorplan.py` and `signoff run --early` on the placed
 database. The flow stages are `make synth scan floorplan pdn gpl place cts
-grt grt-shift route eco eco-vt final`, each rerun only when the content of its inputs
+grt grt-shift route eco eco-vt eco-skew eco-hold final`, each rerun only when the content of its inputs
 changes. `grt` routes globally and repairs in `func_a`, `grt-shift` repairs
 hold in `shift` on the same global route, `route` routes in detail and
 fills, and `eco` repairs what is left on extracted wires (setup by sizing,
@@ -168,7 +174,10 @@ footprint, so no wire changes. Both together built R14 (`ECO_CLOCK=0
 ECO_VT=0` built R11). `ECO_SKEW=1` adds `make eco-skew` after them, which
 gives the latest outlying loads of a clock root a root of their own and
 routes the changed nets with the ECO stage's route loop. All three are the
-defaults, and with them the flow built R15 on R14's folder. Results go to `build/flow/`;
+defaults, and with them the flow built R15 on R14's folder. `ECO_HOLD=1`,
+also a default, adds `make eco-hold` last: a hold repair in a session that
+loads the fast corner alone and reads the wires before the SDC, as sign-off
+times it, followed by the ECO route loop (R17). Results go to `build/flow/`;
 `signoff run ... -D flow=FOLDER` judges a database built in another folder.
 
 `make signoff` builds the final database, runs `signoff run
