@@ -255,7 +255,23 @@ with the same cells, wires and extracted parasitics. What was not run: a
 clean checkout built from synthesis at this commit (R17b and R17c started
 from R16b's stages, which were built from synthesis in the clone at
 9c7096f and are unchanged since), and ``make signoff`` on the rebuilt
-database; the release run on R17 has not been run.
+database.
+
+Release run
+-----------
+
+A release run on the same folder started at commit a72ea79 after the whole
+run::
+
+    signoff run signoff/nilgiri_xc.toml -D flow=build/flow_r17 -j 12 --release \
+        --out build/signoff_r17_release
+
+It needs about 3 h, and it was stopped unfinished when this session's work
+landed. By then ``lock``, ``size``, ``design``, ``structure``, ``bench``,
+``coverage``, ``equiv``, ``mutants``, ``rtl``, ``gatesim`` and ``drc`` had
+passed. Mutants scored 28 of 30 with the main bench alone (survivors 10 and
+18), as in R15's release. The timing, clock, IR, routing and record checks
+did not run, so R17 has no release verdict, and R15 stays the release.
 
 .. image:: ../doc/images/r17_final.png
 
