@@ -116,6 +116,11 @@ puts "RAM-side registers moved into their own channel half: $moved"
 # sides into the west band, and the leaf trees then set the insertion and
 # skew. A register outside its area goes to the nearest point inside it, and
 # the combinational cells stay where the placer put them.
+#
+# The idle report's registers stay where the placer put them. The placer
+# leaves them 15 to 40 um outside the area, and moved to its edge they stood
+# in one column per member, beside the read-ahead logic of the neighbouring
+# member, which tripled the centre band's overflow at global route (R18).
 set core [$block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set north_bottom [$core yMax]
@@ -198,6 +203,9 @@ set distance_sum 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[[$inst getMaster] isBlock] || ![regexp {^u_egress\.g_member\[([0-9]+)\]\.u_member\.} $name -> member]} {
+    continue
+  }
+  if {[string match *.u_idle_count.* $name]} {
     continue
   }
   lassign [nearest_in_areas $inst [dict get $member_areas $member]] distance new_x new_y
