@@ -375,6 +375,7 @@ module nilgiri_xc_tb;
   logic [31:0] stream_salt[MEMBERS];
   int          stream_shift[MEMBERS];        // 1 repeats and -1 skips one position once, to move later overhead blocks
   bit          stream_sparse[MEMBERS];       // a single idle in the middle of each overhead period
+  int          stream_lone_idle[MEMBERS][2]; // phase of the single idle in even and odd frames, 0 for none
   bit          stream_double[MEMBERS];       // the next overhead block in block 0 of a pair is sent twice
   logic [65:0] stream_repeat[MEMBERS];
   bit          stream_repeat_pending[MEMBERS];
@@ -440,6 +441,10 @@ module nilgiri_xc_tb;
     end
     if (stream_sparse[ingress])
       return (phase == stream_spacing / 2) ? IDLE : data_block(ingress, stream_index[ingress] - 1);
+    if (stream_lone_idle[ingress][0] != 0) begin
+      frame = floor_div(position, stream_spacing);
+      return (phase == stream_lone_idle[ingress][positive_mod(frame, 2)]) ? IDLE : data_block(ingress, stream_index[ingress] - 1);
+    end
     if (!stream_no_idle[ingress] && !(stream_isolated && stream_last_idle[ingress])) begin
       hash = mix(32'(position) ^ stream_salt[ingress]);
       chance = (phase == 1 || phase == stream_spacing - 1) ? stream_edge_idle_pm : stream_idle_pm[ingress];
@@ -543,6 +548,7 @@ module nilgiri_xc_tb;
       stream_no_idle[i] = 0;
       stream_shift[i] = 0;
       stream_sparse[i] = 0;
+      stream_lone_idle[i] = '{0, 0};
       stream_double[i] = 0;
       stream_repeat_pending[i] = 0;
       stream_repeat[i] = '0;
@@ -2706,7 +2712,8 @@ module nilgiri_xc_tb;
     hold_low_fill();
     hold_setpoint_raise();
     hold_deep_queue();
-    $display("align_hold: %0d group deletions on each member, a loss of alignment by underflow, three more hunts, then insertions at a fill of 16, after a setpoint raise and with a member five overhead periods deep",
+    hold_near_idle();
+    $display("align_hold: %0d group deletions on each member, a loss of alignment by underflow, three more hunts, then insertions at a fill of 16, after a setpoint raise, with a member five overhead periods deep and with idles close behind the overhead blocks",
              deletes[5]);
   endtask
 
@@ -2716,6 +2723,7 @@ module nilgiri_xc_tb;
   localparam int RAISE_SETTLE_CYCLES = 400;
   localparam int RAISE_CYCLES = 2000;
   localparam int DEEP_QUEUE_CYCLES = 3600;
+  localparam int NEAR_IDLE_CYCLES = 3000;
 
   task automatic expect_no_underflow(logic [7:0] members, string why);
     logic [31:0] value;
@@ -2842,6 +2850,39 @@ module nilgiri_xc_tb;
     check_group(0, 3, 0, 8'h03);
     check_member(0);
     check_member(1);
+  endtask
+
+  // Member 6 leads member 5 by 19 blocks at a spacing of 24, so that its queue holds two or three overhead blocks,
+  // each of them block 1 of an input pair. Its only idle lies 9 blocks after the overhead block in even frames and
+  // 16 blocks after it in odd ones, while member 5 has idles throughout. With a pull on every cycle, the near idle
+  // has four blocks ahead of it for only two or three pulls after its overhead block leaves, so an order that
+  // counts on it arrives too late. The input runs 2% under the pulls, so the group must insert.
+  task automatic hold_near_idle();
+    logic [31:0] inserts;
+    int extra[MEMBERS] = '{0, 0, 0, 0, 0, 20, 1, 0};
+    int leads[MEMBERS] = '{0, 0, 0, 0, 0, 0, 19, 0};
+    regroup(8'h60, 24, 4, 333);
+    place_streams(50, extra);
+    stream_lone_idle[6] = '{9, 16};
+    for (int m = 0; m < MEMBERS; m++)
+      insert_allowed[m] = 1;
+    all_rx(TRAFFIC_RATIO, 98, 100);
+    all_pulls(TRAFFIC_ALL);
+    wait_released(8'hFF, 3000);
+    expect_leads(0, 5, leads, 8'h60);
+    clear_overhead_errors();
+    wait_core(NEAR_IDLE_CYCLES);
+
+    quiesce();
+    for (int m = 5; m < 7; m++) begin
+      read_register(member_address(m, INSERT_COUNT), inserts);
+      check(inserts > 0, $sformatf("member %0d INSERT_COUNT reads 0 after %0d cycles of pulls 2%% over the input", m,
+                                   NEAR_IDLE_CYCLES));
+    end
+    expect_no_underflow(8'h60, "a group under its window must insert before its members run empty");
+    check_group(0, 3, 5, 8'h60);
+    check_member(5);
+    check_member(6);
   endtask
 
   // RUN: FILL
