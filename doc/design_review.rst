@@ -229,8 +229,8 @@ it.
      - bench ``resets`` in modes A and B (ring reset swept across a write
        one core edge at a time)
 
-Mutant left alive
------------------
+Mutants left alive
+------------------
 
 The sign-off draw includes a mutant of ``xc_reg_member_enable`` that ends the
 reset hold of a member's enable sequence one edge early (``hold_count ==
@@ -250,3 +250,21 @@ register can see it, so it stays a survivor:
 
 A test that pinned the hold to a number of cycles would write the RTL's own
 choice into the specification, which states none, so we have not added one.
+
+A second survivor is in the write side of member 3: the first block of a
+pair counts as an allowed idle for the idle report even when the pair is not
+kept (``kept[0]`` stuck at 1 in ``idle_first``). A pair is not kept in two
+cases, and neither is one that the specification lets the bench check:
+
+- A hunting member discards its stream. A copy of the idle report fed with
+  the mutated flag beside each member, in every bench run, never differed
+  from the real one in its ready output, over 11,472 such pairs.
+- A word is dropped above a fill of 1,020. A grouped member reaches that
+  fill only with a ``MAX_SKEW``, setpoint and window that Hunt does not
+  support, and the dropped word loses the group's alignment at the next
+  check whatever the report says. In a trial outside the bench, with member 3
+  in a locked group fed at full rate and a partner at 69%, the mutated report
+  differed on 72 cycles, all at a fill of 1,020.
+
+A test for it would rest on behaviour outside the supported settings, so we
+have not added one.
