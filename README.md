@@ -107,7 +107,7 @@ R17 (`runs/r17_hold_eco.rst`) is what `make final` built from the frozen RTL
 | Throughput | 2.0 blocks per cycle per member | 2.0 (`bench_blocks_per_cycle`) | bench `workload`, 34c04da |
 | Pull to data | at most 3 cycles | exactly 3, checked on every pull | every bench run |
 | Fill threshold to idle edit | within 4 cycles | held by the bench's window rule | bench `fill` |
-| Mutants caught | 26 of 30, 14 of 20 control | 798ec0e: 86.7% (26 of 30), 95% of control (19 of 20), main bench alone; survivors are member 6's `close_start` twice and member 3's `idle_first` in the new logic, and the member enable's reset hold. Frozen RTL: 96.7% (29 of 30), 100% of control (20 of 20); the survivor (a member enable's reset hold one edge shorter) changes nothing seen at the ports or in the specification, argued in `doc/design_review.rst`; member 3's clock gate test pin stuck at 1 is caught by the pair bench's `member_clock_b` run, but survives at a release, where the main bench alone counts (28 of 30 in the release runs) | signoff `mutants` on 798ec0e; R15 whole sign-off run |
+| Mutants caught | 26 of 30, 14 of 20 control | f7d0644: 93.3% (28 of 30), 95% of control (19 of 20), main bench alone; survivors are member 3's `idle_first` counting a pair that is not kept, which no supported input shows, and the member enable's reset hold, both argued in `doc/design_review.rst`. Frozen RTL: 96.7% (29 of 30), 100% of control (20 of 20); the survivor (a member enable's reset hold one edge shorter) changes nothing seen at the ports or in the specification, argued in `doc/design_review.rst`; member 3's clock gate test pin stuck at 1 is caught by the pair bench's `member_clock_b` run, but survives at a release, where the main bench alone counts (28 of 30 in the release runs) | signoff `mutants` on f7d0644; R15 whole sign-off run |
 | Cells | about 80,000 planned at synthesis (corrected from 50,000), at most 100,000 | 80,140 at synthesis (80,095 buffers and ties aside) with `N_GROUPS` = 2, the lowest legal value; 104,702 placed in the final layout | R15 whole sign-off run (`size`, `placement`) |
 | Setup, SS, `func_a` | 0 at sign-off | R17: +4.8 ps at sign-off (whole run); R15: +2.2 ps at sign-off (R14: +5.4 ps; R09 before the ECO: -29.6 ps at 34 endpoints) | R15 whole sign-off run, 4e3ba26 |
 | Setup, SS, `func_b` | 0 | +274.3 ps at sign-off | R15 whole sign-off run |
