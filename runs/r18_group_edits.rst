@@ -74,15 +74,115 @@ R18b
 ----
 
 The final form (four-block reach, orders without the aligner's second
-register) was started with ``THREADS=8 make final`` from synthesis. It
-synthesizes to 81,549 cells, 46.22% starting utilization against the
-floorplan check's 46 +- 0.25%. It had not reached the global route stage
-when this record was written, so no later figure of R18b is given here. The congestion of the centre band is the
-open question for it.
+register) synthesizes to 81,549 cells, 46.22% starting utilization against
+the floorplan check's 46 +- 0.25%. ``THREADS=8 make final`` at 0d03994 built
+it through the clock tree (placement setup -2.42 ps) and was stopped in the
+global route's third congestion iteration. The same three-iteration check
+read 1,197 overflow on its clock tree database and 1,963 on its placed
+database, against 463 on the frozen RTL's placed database.
+
+Placement trials
+~~~~~~~~~~~~~~~~
+
+Global placement ends at the same wire length on both netlists (1,149,624
+um against 1,146,152 um), and its routability step saw less congestion on
+the new one (weighted 1.0075 against 1.0145, both under the 1.01 target, so
+no cell was inflated). The overflow comes after it. The member area step
+moved 7,169 registers 169,457 um in all on the new netlist, against 6,436
+registers and 142,314 um on the frozen one. Each member's 124 idle report
+registers lay 15 to 40 um outside its area, and the move put all of them on
+one x coordinate at the area's edge (member 0 at x 194 um, member 7 at x 194
+um, member 6 at x 147 um). The 20 um tiles there went from 38 to 45% cell
+density after global placement to 61 to 67% after the move.
+
+Each trial below starts from the same global placement and reads the placed
+database with the three-iteration global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Placed wire length
+     - Overflow
+   * - R18b as built
+     - 1,593,618 um
+     - 1,963
+   * - route stage's layer adjustment (0.25) set before global placement,
+       so that its routability step reads the same resources (weighted
+       congestion 1.11 to 1.08, 1% inflation)
+     - 1,593,760 um
+     - 1,936
+   * - registers moved into their area mirrored about its edge instead of
+       onto it
+     - 1,775,217 um
+     - 2,027
+   * - idle report registers left where global placement put them
+     - 1,552,033 um
+     - 725
+   * - frozen RTL (f934ac5)
+     - 1,545,470 um
+     - 463
+
+A second global placement around the moved registers, held in place, did
+not converge (overflow stayed at 0.354 while the wire length grew past
+2,500,000 um) and was stopped. A global route of R18b's clock tree database
+with the layer adjustment lowered to 0.20 had not converged after 25
+congestion iterations and was stopped.
+
+R18c
+----
+
+Commit 868ff24 leaves the idle report's registers out of the member area
+step. The idle report has 13 input bits and one output, so its registers
+stay beside their own logic, and their clock sinks sit 15 to 40 um beyond
+their member's area. ``THREADS=8 make final`` rebuilt from global placement,
+and its placed database is byte-equal to the four-thread trial's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R18c
+   * - Global placement, placement
+     - 317 s and 371 s, placed wire 1,552,497 um, setup 0.00 ps
+   * - Clock tree
+     - 386 s, 1,944 hold buffers (R16: 1,610); ``check_clock_tree.py`` on
+       ``6_cts.odb`` (placement estimate): skew 48.5 ps, insertion 388.3 ps
+       at SS in ``func_a``
+   * - Global route
+     - 0 overflow after 39 min 20 s of routing; before repair setup
+       -221.0 ps (member 5's write input register to ``fill_count``) and
+       hold -17.7 ps, with 1,139 slew misses; repair put 2,806 buffers on
+       1,227 nets, 382 setup buffers and 1,632 resized cells, and 302 hold
+       buffers; after it setup -26.26 ps (TNS -140.21 ps) and hold +9.75
+       ps; the stage took 2 h 13 min
+   * - Shift hold (``grt-shift``)
+     - worst 22.4 ps on shift endpoints at TT, nothing to repair
+
+The three-iteration check on R18c's clock tree database, beside the frozen
+RTL's:
+
+.. code-block:: text
+
+   R18c      M2 42, M3 13, M4 67, M5 8, M6 197, M7 41; total 368; demand 3,029,841
+   frozen    M2 5, M3 2, M4 63, M5 0, M6 157, M7 99; total 326; demand 3,031,481
+
+What is left over the frozen RTL lies at x 80 to 100 um and x 140 to 160 um
+in the centre band, 15 to 19 per 20 um tile, on member 5's read-ahead data.
+
+Detailed route, first attempt
+-----------------------------
+
+Detailed route started from the global route database and cut its
+violations to 56,102, 12,255 and, by the seventh iteration, 116. The
+machine was then restarted and the run ended in its eighth iteration; its
+build folder was lost with it, so nothing after the global route stage was
+kept. ``THREADS=8 make final`` was started again from synthesis at the same
+commit's design files; the section below records that second run.
 
 Not run
 -------
 
-Detailed route, the ECO stages, sign-off and the project's own checks have
-not run on either form. R17 stays the last layout with a whole sign-off run,
-on the frozen RTL, and R15 the release.
+The ECO stages, sign-off and the project's own checks have not run on any
+R18 form. R17 stays the last layout with a whole sign-off run, on the
+frozen RTL, and R15 the release.

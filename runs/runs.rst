@@ -207,3 +207,23 @@ area is the standard-cell area with taps after the stage.
      - 0 after 2 h 20 min (1,206 after three iterations)
      - not run
      - 81,303 cells at synthesis, 46.19% starting utilization
+   * - R18b group edit repairs, final form
+     - 798ec0e, 0d03994
+     - global route stage, stopped in its third congestion iteration
+     - -2.42 ps (placement)
+     - not read
+     - not timed
+     - 1,197 after three iterations (placed database: 1,963)
+     - not run
+     - 81,549 cells at synthesis, 46.22% starting utilization
+   * - R18c idle report registers outside the member area step
+     - 868ff24
+     - detailed route, seventh iteration (116 violations); stopped by a
+       machine restart
+     - -26.26 ps (global route, after repair)
+     - -140.21 ps (global route, after repair)
+     - +9.75 ps (global route, SS)
+     - 0 after 39 min (368 after three iterations)
+     - not run
+     - 44,855 um2 with the RAMs (global route), 19,511 um2 of standard cells
+
