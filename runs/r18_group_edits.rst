@@ -180,6 +180,23 @@ build folder was lost with it, so nothing after the global route stage was
 kept. ``THREADS=8 make final`` was started again from synthesis at the same
 commit's design files; the section below records that second run.
 
+R18c, second run
+----------------
+
+``THREADS=8 make final`` at 83925c9 (the same design and flow files as
+868ff24) rebuilt every stage from synthesis into an empty build folder. Each
+stage's log figures equal the first run's: placed wire 1,552,497 um, 1,944
+hold buffers at the clock tree, before repair at global route setup -221.04
+ps and hold -17.72 ps with 1,139 slew misses, after it setup -26.26 ps (TNS
+-140.21 ps) and hold +9.75 ps, 44,855 um2 with the RAMs. Stage times: synthesis
+90 s, global placement 319 s, placement 347 s, clock tree 403 s, global route
+7,135 s, shift hold 1,065 s. Global route and its repair run mostly on one
+thread, so the run was stopped as detailed route began and ``make final``
+was started again with ``THREADS=14`` from there on, where each stage runs
+alone; the thread count is kept out of the stage hashes, so the routed
+stages read the same global route database (``7_2_grt.odb``, SHA-256
+``3f2f9c5a33ffee45...``).
+
 Not run
 -------
 
