@@ -197,6 +197,17 @@ alone; the thread count is kept out of the stage hashes, so the routed
 stages read the same global route database (``7_2_grt.odb``, SHA-256
 ``3f2f9c5a33ffee45...``).
 
+Detailed route (``THREADS=14``) took 3,342 s and ended with no violations
+after 13 iterations (56,102, 12,255, 10,972, 798, 240, 141, 130, 116, 85,
+19, 4, 4, 0), at the first run's figures for the iterations that both
+reached. Signal wire 1,822,908 um, 1,579,412 vias, peak memory 21.8 GB
+(``logs/route.log``).
+
+.. figure:: ../doc/images/r18c_route.png
+
+   R18c's routed database ``7_route.odb``, drawn by
+   ``scripts/layout_picture.tcl``.
+
 Not run
 -------
 
