@@ -18,7 +18,7 @@ SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl) /opt/signoff/sdc.tcl
 COMMON_SETTINGS = --setting FLOW_DIR=$(FLOW_DIR) --setting FLOW_CORNER=$(FLOW_CORNER) \
 	--setting DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: all synth scan floorplan pdn gpl place place-report cts grt grt-shift route eco eco-vt eco-skew eco-hold final signoff bench ci ci-flow synth-timing clean \
+.PHONY: all synth scan floorplan pdn gpl place place-report cts grt grt-shift route eco eco-vt eco-skew eco-setup eco-hold final signoff bench ci ci-flow synth-timing clean \
 	checks check-scan check-reset check-switch check-mux-pulse check-clock check-slvt
 
 all: place
@@ -150,20 +150,50 @@ eco-skew: eco-vt
 		$(COMMON_SETTINGS) \
 		-- sh -c '$(RUN_OPENROAD) flow/eco_skew.tcl && { test -f $(SKEW_DIR)/8_eco.odb || FLOW_DIR=$(SKEW_DIR) $(RUN_OPENROAD) flow/eco_route.tcl; }'
 
-# The stage before the hold ECO: the ECO stage's database, the Vt swap
+# The stage before the setup ECO: the ECO stage's database, the Vt swap
 # stage's with ECO_VT=1, or the skew ECO's with ECO_SKEW=1.
 ifeq ($(ECO_SKEW),1)
-PRE_HOLD_STAGE = eco-skew
-PRE_HOLD_SOURCE = $(SKEW_DIR)/8_eco.odb
-PRE_HOLD_SPEF = $(SKEW_DIR)/reports/8_eco.spef
+PRE_SETUP_STAGE = eco-skew
+PRE_SETUP_SOURCE = $(SKEW_DIR)/8_eco.odb
+PRE_SETUP_SPEF = $(SKEW_DIR)/reports/8_eco.spef
 else ifeq ($(ECO_VT),1)
-PRE_HOLD_STAGE = eco-vt
-PRE_HOLD_SOURCE = $(FLOW_DIR)/8_eco_vt.odb
-PRE_HOLD_SPEF = $(FLOW_DIR)/reports/8_eco.spef
+PRE_SETUP_STAGE = eco-vt
+PRE_SETUP_SOURCE = $(FLOW_DIR)/8_eco_vt.odb
+PRE_SETUP_SPEF = $(FLOW_DIR)/reports/8_eco.spef
 else
-PRE_HOLD_STAGE = eco
-PRE_HOLD_SOURCE = $(FLOW_DIR)/8_eco.odb
-PRE_HOLD_SPEF = $(FLOW_DIR)/reports/8_eco.spef
+PRE_SETUP_STAGE = eco
+PRE_SETUP_SOURCE = $(FLOW_DIR)/8_eco.odb
+PRE_SETUP_SPEF = $(FLOW_DIR)/reports/8_eco.spef
+endif
+
+# The setup ECO (flow/eco_setup.tcl) repairs setup in func_a at SS, with
+# buffers as well as sizes, in a session that loads the slow corner alone
+# and reads the wires before the SDC, as sign-off times it, and routes what
+# it changed with the ECO stage's route loop in the folder eco_setup/. Where
+# every setup endpoint has the margin, the database passes on unchanged.
+# ECO_SETUP=1 is the setting from R18c on; ECO_SETUP=0 leaves it out.
+ECO_SETUP ?= 1
+ECO_SETUP_MARGIN ?= 5
+SETUP_DIR = $(FLOW_DIR)/eco_setup
+eco-setup: $(PRE_SETUP_STAGE)
+	$(STAGE) eco_setup --inputs flow/eco_setup.tcl flow/eco_common.tcl flow/eco_route.tcl flow/setup.tcl flow/config.mk \
+		$(SDC_FILES) $(PRE_SETUP_SOURCE) $(PRE_SETUP_SPEF) \
+		--outputs $(SETUP_DIR)/8_eco.odb $(SETUP_DIR)/reports/8_eco.spef \
+		$(COMMON_SETTINGS) --setting ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		--setting ECO_SETUP_SOURCE=$(PRE_SETUP_SOURCE) --setting ECO_SETUP_SPEF=$(PRE_SETUP_SPEF) \
+		-- sh -c 'FLOW_CORNER=SS $(RUN_OPENROAD) flow/eco_setup.tcl && \
+		{ test -f $(SETUP_DIR)/8_eco.odb || FLOW_DIR=$(SETUP_DIR) $(RUN_OPENROAD) flow/eco_route.tcl; }'
+
+# The stage before the hold ECO: the setup ECO's database with ECO_SETUP=1,
+# or the stage before that.
+ifeq ($(ECO_SETUP),1)
+PRE_HOLD_STAGE = eco-setup
+PRE_HOLD_SOURCE = $(SETUP_DIR)/8_eco.odb
+PRE_HOLD_SPEF = $(SETUP_DIR)/reports/8_eco.spef
+else
+PRE_HOLD_STAGE = $(PRE_SETUP_STAGE)
+PRE_HOLD_SOURCE = $(PRE_SETUP_SOURCE)
+PRE_HOLD_SPEF = $(PRE_SETUP_SPEF)
 endif
 
 # The hold ECO (flow/eco_hold.tcl) repairs hold in func_a in a session that

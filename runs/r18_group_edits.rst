@@ -208,6 +208,94 @@ reached. Signal wire 1,822,908 um, 1,579,412 vias, peak memory 21.8 GB
    R18c's routed database ``7_route.odb``, drawn by
    ``scripts/layout_picture.tcl``.
 
+ECO stages
+~~~~~~~~~~
+
+The ECO stages ran with ``THREADS=14``, each figure from its stage log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - ECO (``eco``), 2,348 s
+     - Routed and extracted at SS, before the ECO: setup -40.51 ps (TNS
+       -436.00 ps), hold +1.94 ps. The clock ECO read 26,119 sinks from
+       339.2 to 439.8 ps, took out six delay buffers and moved member 3's
+       falling hub. The setup repair, which only resizes and swaps pins,
+       reached -9.99 ps on the estimate at member 7's read register
+       ``out_data[91]``; the hold repairs added 270 cells. After the ECO
+       route (clean after two attempts, 33 min): setup -37.80 ps (TNS
+       -157.01 ps), hold +5.07 ps.
+   * - Vt swap (``eco-vt``), 158 s
+     - Eight swaps (four R to L, four L to SL); setup -13.36 ps, then no
+       cell on the paths under 5 ps left to swap.
+   * - Skew ECO (``eco-skew``), 118 s
+     - No late group to move; the database passes on unchanged.
+   * - Hold ECO (``eco-hold``), 592 s, **failed**
+     - No hold endpoint under 5 ps at FF in ``func_a`` (worst +6.91 ps), so
+       nothing was repaired. Routed result: hold met at FF in ``func_a``,
+       ``func_b`` and ``shift`` (+6.91, +6.91, +9.27 ps), at TT (+18.75 ps)
+       and at SS (+36.04 ps); setup in ``func_a`` at SS -13.36 ps at member
+       7's ``out_data[91]``, from ``fill_above``, so the stage failed as it
+       should.
+
+The two setup misses at SS, read in a session of the SS libraries alone
+with the hold ECO's extraction read before the SDC:
+
+- -13.4 ps, ``u_egress.g_member[7].u_member.fill_above`` to
+  ``u_read.out_data[91]``: the launch register's clock arrives at 389.2 ps
+  through ``clock_delay_421`` and leaf 6 of member 7's root 2, the capture
+  register's at 304.0 ps, and the last ``OR4x2`` drives 25.7 fF at 124 ps
+  of slew (71.3 ps in the cell and 39.5 ps of wire to the D pin).
+- -2.2 ps, the core reset synchronizer to member 3's RAM ``enable_fall``, a
+  half-cycle path to the falling edge, through two ``BUFx6f`` of the
+  placement repair with 137.8 ps of slew at the second.
+
+Neither stage in the flow could repair them: the ECO stage's setup repair
+runs without buffering (rebuffering stopped there on RSZ-0074 on R09), and
+the Vt swap stage had no cell left to swap.
+
+Setup ECO stage
+~~~~~~~~~~~~~~~
+
+The flow therefore gains a setup ECO stage, ``flow/eco_setup.tcl`` (``make
+eco-setup``, ``ECO_SETUP=1`` by default), between the skew ECO and the hold
+ECO. It loads the SS libraries alone, reads the extraction of the database
+before it and then the ``func_a`` SDC, and repairs every setup endpoint
+under ``ECO_SETUP_MARGIN`` (5 ps) with ``repair_timing -setup``, buffering
+allowed, the SLVT cells freed as in the ECO stage, every placed cell locked
+and only new and resized cells legalised. Every net of a new, resized,
+moved or removed cell, and every net of a pin that the repair swapped,
+loses its wires, and the ECO stage's route loop routes them in the folder
+``eco_setup/``. Where no endpoint is under the margin, the database passes
+on unchanged. ``ECO_SETUP=0`` leaves the stage out.
+
+A first run of the stage took only the nets of new and resized cells. Its
+repair had swapped pins on three cells, whose nets would have kept wires to
+the old pins, so it was stopped before its route and the stage now compares
+each cell's master, place and pin connections, as the ECO stage does.
+
+On R18c the repair found two endpoints under 5 ps, resized one cell
+(``_078068_`` to ``NAND2x1p5``) and swapped pins on three (``_087992_``,
+``_088564_``, ``_088570_``, the ``OR4x2`` before ``out_data[91]``); it
+could not buffer ``_087992_``'s net (RSZ-0075). On the estimate of the new
+wires the worst setup was then +5.57 ps, at member 5's ``fill_count[10]``.
+Nineteen nets went to the route loop.
+
+An error in the run
+~~~~~~~~~~~~~~~~~~~
+
+``make final`` was started once with a comment changed in
+``flow/eco_common.tcl``, which is one of the ECO stage's inputs, and was
+stopped at once. The stage runner had already deleted the ECO stage's
+outputs (``8_eco.odb``, ``reports/7_route.spef`` and
+``reports/8_eco.spef``), so the later stages were run from their own
+``make -n final`` command lines, one at a time, on the databases that
+remained (``eco_skew/8_eco.odb`` and its extraction, byte-equal to the Vt
+swap stage's). A later ``make final`` builds the ECO stage again before
+them.
+
 Not run
 -------
 

@@ -171,7 +171,7 @@ It runs the model and check tests, `signoff run signoff/nilgiri_xc.toml --only
 lock,design,bench,coverage,mutants`, and the flow through global placement
 with `scripts/check_floorplan.py` and `signoff run --early` on the placed
 database. The flow stages are `make synth scan floorplan pdn gpl place cts
-grt grt-shift route eco eco-vt eco-skew eco-hold final`, each rerun only when the content of its inputs
+grt grt-shift route eco eco-vt eco-skew eco-setup eco-hold final`, each rerun only when the content of its inputs
 changes. `grt` routes globally and repairs in `func_a`, `grt-shift` repairs
 hold in `shift` on the same global route, `route` routes in detail and
 fills, and `eco` repairs what is left on extracted wires (setup by sizing,
@@ -186,7 +186,11 @@ footprint, so no wire changes. Both together built R14 (`ECO_CLOCK=0
 ECO_VT=0` built R11). `ECO_SKEW=1` adds `make eco-skew` after them, which
 gives the latest outlying loads of a clock root a root of their own and
 routes the changed nets with the ECO stage's route loop. All three are the
-defaults, and with them the flow built R15 on R14's folder. `ECO_HOLD=1`,
+defaults, and with them the flow built R15 on R14's folder. `ECO_SETUP=1`
+(R18c on) adds `make eco-setup` after them: a setup repair in `func_a`, with
+buffering, in a session that loads the slow corner alone and reads the
+wires before the SDC, followed by the ECO route loop; it passes the
+database on unchanged where every setup endpoint has 5 ps. `ECO_HOLD=1`,
 also a default, adds `make eco-hold` last: a hold repair in a session that
 loads the fast corner alone and reads the wires before the SDC, as sign-off
 times it, followed by the ECO route loop (R17). Results go to `build/flow/`;
