@@ -283,6 +283,18 @@ could not buffer ``_087992_``'s net (RSZ-0075). On the estimate of the new
 wires the worst setup was then +5.57 ps, at member 5's ``fill_count[10]``.
 Nineteen nets went to the route loop.
 
+The stage's route loop routed the 19 nets clean in one attempt (19 min);
+the stage took 1,581 s. The hold ECO stage then ran on its database (579
+s): no hold endpoint under 5 ps at FF in ``func_a`` (+6.91 ps), so nothing
+to repair, and its routed reports read hold met at FF in ``func_a``,
+``func_b`` and ``shift`` (+6.91, +6.91, +9.27 ps), at TT (+18.75 ps) and at
+SS (+36.04 ps), but setup in ``func_a`` at SS **-19.78 ps**, at the same
+``out_data[91]`` from ``fill_above``, 6.4 ps worse than before the setup
+ECO. The stage failed, so ``final`` was not built. The pin swaps that
+gained 18.9 ps on the estimate of the new wires lost it once the three
+cells' nets were routed to the swapped pins; the routed path was not read
+further in this run.
+
 An error in the run
 ~~~~~~~~~~~~~~~~~~~
 
@@ -299,6 +311,11 @@ them.
 Not run
 -------
 
-The ECO stages, sign-off and the project's own checks have not run on any
-R18 form. R17 stays the last layout with a whole sign-off run, on the
-frozen RTL, and R15 the release.
+The final stage, sign-off and the project's own checks have not run on any
+R18 form, as the hold ECO stage fails on R18c's setup at SS. What is open
+on R18c: member 7's ``fill_above`` to ``out_data[91]`` path, whose launch
+clock arrives 85 ps after the capture clock at SS (``clock_delay_421`` on
+the launch side) and whose last ``OR4x2`` drives a long wire, and the
+setup ECO stage's choice of moves, which must hold on the routed wires.
+R17 stays the last layout with a whole sign-off run, on the frozen RTL,
+and R15 the release.

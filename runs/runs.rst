@@ -226,4 +226,12 @@ area is the standard-cell area with taps after the stage.
      - 0 after 39 min (368 after three iterations)
      - not run
      - 44,855 um2 with the RAMs (global route), 19,511 um2 of standard cells
-
+   * - R18c second run, with the setup ECO stage
+     - 83925c9 to 26a2bcc
+     - hold ECO stage, failed on setup at SS; no final database
+     - -19.78 ps (SS, ``func_a``, after the setup ECO's route)
+     - -19.78 ps (the ECO route's session)
+     - +6.91 ps (FF, ``func_a``), +9.27 ps (FF, ``shift``)
+     - 0; detailed route 0 violations after 13 iterations
+     - not run
+     - 44,855 um2 with the RAMs (global route), 19,511 um2 of standard cells

@@ -17,17 +17,23 @@ at 1.125 GHz (SS, 0.63 V, 100 C), in modes `func_a`, `func_b` and `shift`.
 `scripts/layout_picture.tcl` from its `final.odb`: macro rows on the north
 and south edges, receive port on the west, transmit port on the east.*
 
-**Status: the RTL changed after R17, and the new RTL has no layout yet; not
-signed off.** Commit 798ec0e mends three group-edit bugs in the RTL (readiness
-at low fill, readiness with many overhead blocks queued, edit events at a
-hunt's flush) and da59de0 bounds the transmit port's reset synchronizer. The
-first layout attempt on the new RTL, R18 (`runs/r18_group_edits.rst`), stopped
-in the global route stage after 2 h 20 min of congestion iterations and a
-failed repair, with overflow in the centre band that the frozen RTL's
-placement does not have. `make final` now builds the new RTL, so every figure
-below from R17 and earlier belongs to the frozen RTL at the commits named. R15
-is the last release and R17 the last whole sign-off run, both on the frozen
-RTL. Before the RTL change: R15
+**Status: the RTL changed after R17, and the new RTL's layout is routed but
+misses setup at SS; not signed off.** Commit 798ec0e mends three group-edit
+bugs in the RTL (readiness at low fill, readiness with many overhead blocks
+queued, edit events at a hunt's flush) and da59de0 bounds the transmit
+port's reset synchronizer. The first layout attempt on the new RTL, R18,
+stopped in the global route stage with overflow in the centre band. R18c
+(868ff24, `runs/r18_group_edits.rst`) keeps the idle report's registers out
+of the member area step: global route with no overflow, detailed route with
+no violations (1,822,908 um), and after the ECO and Vt swap stages setup
+-13.36 ps at SS in `func_a` at member 7's read register `out_data[91]`, from
+`fill_above`, with hold met at every corner (+6.91 ps at FF). The setup ECO
+stage added at 26a2bcc (`make eco-setup`) swapped pins on that path and
+left it at -19.78 ps once routed, so the hold ECO stage fails on its SS
+report and no final database, sign-off run or own check exists for the new
+RTL. `make final` now builds the new RTL, so every figure below from R17
+and earlier belongs to the frozen RTL at the commits named. R15 is the last
+release and R17 the last whole sign-off run, both on the frozen RTL. Before the RTL change: R15
 (`runs/r15_skew_eco.rst`) is R14's routed layout with the skew ECO of
 `flow/eco_skew.tcl`, which gave the farthest loads of member 3's clock root a
 root of their own. R14 in turn is R09's routed layout with the ECO stage's
