@@ -20,18 +20,6 @@ report_stage_timing
 # CELL RECORD
 # A cell's record is its master, place and the net on each pin. A net is
 # routed again only when the record of a cell on it changes.
-proc cell_record {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    lappend nets [[$iterm getMTerm] getName] [$net getName]
-  }
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-}
-
 proc cell_kind {inst} {
   set master [$inst getMaster]
   set type [$master getType]
@@ -328,36 +316,11 @@ unlock_cells $locked_cells
 set changed_nets [dict create]
 set change_count [dict create new 0 resized 0 moved 0 reconnected 0 removed 0]
 set changed_masters [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set record [cell_record $inst]
-  if {![dict exists $cells_before $name]} {
-    set change new
-    set nets [lindex $record 3]
-  } else {
-    set record_before [dict get $cells_before $name]
-    dict unset cells_before $name
-    if {[lindex $record 0] ne [lindex $record_before 0]} {
-      set change resized
-    } elseif {[lrange $record 1 2] ne [lrange $record_before 1 2]} {
-      set change moved
-    } elseif {[lindex $record 3] ne [lindex $record_before 3]} {
-      set change reconnected
-    } else {
-      continue
-    }
-    set nets [concat [lindex $record 3] [lindex $record_before 3]]
-  }
+foreach entry [cell_changes $cells_before] {
+  lassign $entry change name master nets
   dict incr change_count $change
-  dict incr changed_masters "$change [lindex $record 0] [name_prefix $name]"
+  dict incr changed_masters "$change $master [name_prefix $name]"
   foreach {pin net_name} $nets {
-    dict set changed_nets $net_name 1
-  }
-}
-dict for {name record} $cells_before {
-  dict incr change_count removed
-  dict incr changed_masters "removed [lindex $record 0] [name_prefix $name]"
-  foreach {pin net_name} [lindex $record 3] {
     dict set changed_nets $net_name 1
   }
 }

@@ -86,20 +86,9 @@ if {![llength $short]} {
 # and resized cells are legalised, as in the ECO and hold ECO stages. The
 # SLVT cells are free for this repair, as in the ECO stage.
 remove_fillers
-# Each cell's master, place and pin connections, so that a new, resized,
-# moved or removed cell, and a pin that repair_timing swapped to another
-# net, all send their nets to the route loop.
-proc cell_record {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    lappend nets [[$iterm getMTerm] getName] [$net getName]
-  }
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-}
+# Each cell's master, place and pin connections (flow/eco_common.tcl), so
+# that a new, resized, moved or removed cell, and a pin that repair_timing
+# swapped to another net, all send their nets to the route loop.
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_record $inst]
@@ -128,36 +117,11 @@ check_placement
 
 set changed_nets [dict create]
 set change_count [dict create new 0 resized 0 moved 0 reconnected 0 removed 0]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set record [cell_record $inst]
-  if {![dict exists $cells_before $name]} {
-    set change new
-    set nets [lindex $record 3]
-  } else {
-    set record_before [dict get $cells_before $name]
-    dict unset cells_before $name
-    if {[lindex $record 0] ne [lindex $record_before 0]} {
-      set change resized
-    } elseif {[lrange $record 1 2] ne [lrange $record_before 1 2]} {
-      set change moved
-    } elseif {[lindex $record 3] ne [lindex $record_before 3]} {
-      set change reconnected
-    } else {
-      continue
-    }
-    set nets [concat [lindex $record 3] [lindex $record_before 3]]
-  }
+foreach entry [cell_changes $cells_before] {
+  lassign $entry change name master nets
   dict incr change_count $change
-  puts "Setup ECO cell: $change $name [lindex $record 0]"
+  puts "Setup ECO cell: $change $name $master"
   foreach {pin net_name} $nets {
-    dict set changed_nets $net_name 1
-  }
-}
-dict for {name record} $cells_before {
-  dict incr change_count removed
-  puts "Setup ECO cell: removed $name [lindex $record 0]"
-  foreach {pin net_name} [lindex $record 3] {
     dict set changed_nets $net_name 1
   }
 }

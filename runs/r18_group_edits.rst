@@ -292,8 +292,19 @@ SS (+36.04 ps), but setup in ``func_a`` at SS **-19.78 ps**, at the same
 ``out_data[91]`` from ``fill_above``, 6.4 ps worse than before the setup
 ECO. The stage failed, so ``final`` was not built. The pin swaps that
 gained 18.9 ps on the estimate of the new wires lost it once the three
-cells' nets were routed to the swapped pins; the routed path was not read
-further in this run.
+cells' nets were routed to the swapped pins. Read in a session of the SS
+libraries alone on the setup ECO's database and extraction, the routed
+path now enters ``_087992_`` (``AO21x2``) at ``A1``, at the far end of
+``wire37719``'s 29.5 fF net: 134.3 ps of slew and 44.2 ps of wire there,
+against the 88.2 ps that the cell and its input took before. The launch
+side is unchanged (``fill_above``'s clock at 389.2 ps through
+``clock_delay_421``, the capture clock at 304.0 ps), and the ``OR4x2``
+still drives 25.7 fF to the D pin (74.0 ps and 39.5 ps of wire).
+
+The setup ECO stage's repair therefore needs moves that hold on routed
+wires: pin swaps judged on the estimate of a net whose wires stay long did
+not, and rebuffering failed on ``_087992_``'s net (RSZ-0075). This was not
+tried again in this run.
 
 An error in the run
 ~~~~~~~~~~~~~~~~~~~
