@@ -303,8 +303,16 @@ still drives 25.7 fF to the D pin (74.0 ps and 39.5 ps of wire).
 
 The setup ECO stage's repair therefore needs moves that hold on routed
 wires: pin swaps judged on the estimate of a net whose wires stay long did
-not, and rebuffering failed on ``_087992_``'s net (RSZ-0075). This was not
-tried again in this run.
+not, and rebuffering failed on ``_087992_``'s net (RSZ-0075). A one-off
+session outside the project repeated the stage's repair on the skew ECO's
+database with pin swaps left out (``-skip_pin_swap``): the estimate reached
+-4.22 ps, with rebuffering failing (RSZ-0075) on the nets of ``_087992_``,
+``_088506_`` and ``fill_above``, so sizing alone does not close the path
+either. ``fill_above``'s clock pin hangs on ``clock_member_7_2_leaf_6``
+(``BUFx12f``, 37 loads) behind ``clock_delay_421`` (``BUFx4``, one load)
+under ``clock_member_7_2_root`` (15 loads). Neither a buffered repair on
+routed nets nor a clock-side change at that register was routed in this
+run.
 
 An error in the run
 ~~~~~~~~~~~~~~~~~~~
