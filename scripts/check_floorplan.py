@@ -21,10 +21,13 @@ except ImportError:
 ROOT = Path(__file__).resolve().parent.parent
 
 # TARGETS
+# The outline was fixed on the netlist frozen with the RTL, so every repair
+# of the RTL since then moves the starting utilization. The floorplan is held
+# to the requirement's 46% as stated, that is to within half a point.
 # Placement may add up to six points of utilization (taps, port buffers and
 # repair) before the clock tree. More means that repair is hiding a timing
 # problem that belongs to synthesis or the floorplan.
-UTILIZATION_TOLERANCE = 0.25
+UTILIZATION_TOLERANCE = 0.5
 PLACED_GROWTH = 6.0
 ASPECT_TOLERANCE = 0.005
 SCAN_CHAINS = 16

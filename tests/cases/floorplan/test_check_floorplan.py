@@ -1,3 +1,4 @@
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -46,3 +47,26 @@ def test_unreadable_settings_fail():
     assert result.returncode == 1
     assert "FAIL  read" in result.stdout
     assert "cannot read 'set aspect_ratio [expr {7.0 / 5.0}]'" in result.stdout
+
+
+def test_utilization_rule_bounds(tmp_path):
+    # The rule alone, run under OpenROAD's Python, where the check's module imports.
+    probe = tmp_path / "probe.py"
+    probe.write_text(
+        "import sys\n"
+        f"sys.path.insert(0, {str(ROOT / 'scripts')!r})\n"
+        "import check_floorplan\n"
+        "class Floorplan:\n"
+        "    def __init__(self, figure):\n"
+        "        self.figure = figure\n"
+        "    def utilization(self, with_taps):\n"
+        "        return self.figure\n"
+        "for figure in (46.38, 45.6, 46.6, 45.4):\n"
+        "    text, passed = check_floorplan.rule_floorplan_utilization({'target_utilization': 0.46}, Floorplan(figure))\n"
+        "    print('RULE', figure, 'PASS' if passed else 'FAIL', text)\n")
+    openroad = shutil.which("openroad")
+    assert openroad is not None
+    result = subprocess.run([openroad, "-no_init", "-no_splash", "-exit", "-python", str(probe)],
+                            capture_output=True, text=True, timeout=300)
+    verdicts = {line.split()[1]: line.split()[2] for line in result.stdout.splitlines() if line.startswith("RULE ")}
+    assert verdicts == {"46.38": "PASS", "45.6": "PASS", "46.6": "FAIL", "45.4": "FAIL"}
