@@ -178,6 +178,135 @@ foreach inst [$block getInsts] {
     [tcl::mathfunc::max {*}$times]]
 }
 
+# LAUNCH MOVES
+# The tree stage's balance delays whole leaves, and a register on such a
+# leaf that launches a setup miss starts late for nothing. On R18c and R19
+# member 7's fill_above and fill_below launched every miss at SS in func_a
+# from behind a delay buffer (389 ps against 324 ps at the capture), with
+# over 100 ps of setup at their own inputs and over 200 ps of hold after
+# them. Such a register gets a leaf buffer of its own, placed on it and fed
+# from the input of the delay buffers above its old leaf, where the paths
+# that it captures keep the setup for the earlier edge and the paths that it
+# launches keep the hold for it at SS. The gain is reckoned with 20 ps for
+# the new leaf and never below the earliest sink plus the margin, so that
+# the skew stays as it was. The hold ECO stage judges hold at FF afterwards.
+set launch_margin 10.0
+set launch_limit 24
+set launch_leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set launch_leaf_delay 20.0
+set launch_leaves 0
+set launch_moves {}
+proc clock_eco_driver {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+}
+# A register moves in the pass that finds it launching a miss, so that the
+# next pass sees the misses that it hid. A dry run makes one pass.
+set launch_seen [dict create]
+set launch_passes [expr {$clock_eco_dry_run ? 1 : 4}]
+for {set launch_pass 0} {$launch_pass < $launch_passes && [llength $launch_moves] < $launch_limit} {incr launch_pass} {
+  # Each later query frees the path ends of the one before, so the misses
+  # are read into a list first.
+  set launch_misses {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0.0] {
+    set start [get_property $path_end startpoint]
+    if {![$start is_top_level_port]} {
+      lappend launch_misses [get_full_name $start] [expr {[$path_end slack] * 1e12}]
+    }
+  }
+  set pass_moves {}
+  foreach {start_name launch_slack} $launch_misses {
+    if {[llength $launch_moves] >= $launch_limit} {
+      break
+    }
+    set start_cell [get_cells -of_objects [get_pins $start_name]]
+    set inst_name [get_full_name $start_cell]
+    if {[dict exists $launch_seen $inst_name]} {
+      continue
+    }
+    dict set launch_seen $inst_name 1
+    set inst [sta::sta_to_db_inst $start_cell]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+      continue
+    }
+    # leaf buffer, then the delay buffers in series above it
+    set leaf [clock_eco_driver [$clock_iterm getNet]]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set top ""
+    set above [clock_eco_driver [[$leaf findITerm A] getNet]]
+    while {$above ne "" && [string match clock_delay_* [$above getName]]} {
+      if {[$above getName] in $removed_buffers} {
+        break
+      }
+      set top $above
+      set above [clock_eco_driver [[$above findITerm A] getNet]]
+    }
+    if {$top eq ""} {
+      continue
+    }
+    # a leaf buffer of its own on the delay buffers' input net, whose output
+    # must not come before the earliest sink plus the margin
+    set at_register [clock_eco_pin_arrival $inst CLK rise]
+    set at_top [clock_eco_pin_arrival $top A rise]
+    if {$at_register eq "" || $at_top eq ""} {
+      continue
+    }
+    set at_new [expr {$at_top * 1e12 + $launch_leaf_delay}]
+    if {$at_new < $clock_earliest + $clock_eco_early_margin} {
+      set at_new [expr {$clock_earliest + $clock_eco_early_margin}]
+    }
+    set gain [expr {$at_register * 1e12 - $at_new}]
+    if {$gain < $launch_margin} {
+      continue
+    }
+    set capture_slack 1e9
+    foreach data_pin [get_pins -quiet $inst_name/D] {
+      foreach capture_end [find_timing_paths -path_delay max -to $data_pin] {
+        set capture_slack [expr {min($capture_slack, [$capture_end slack] * 1e12)}]
+      }
+    }
+    set hold_slack 1e9
+    foreach hold_end [find_timing_paths -path_delay min -from [get_pins $start_name] -endpoint_path_count 1 -group_path_count 1] {
+      set hold_slack [expr {min($hold_slack, [$hold_end slack] * 1e12)}]
+    }
+    if {$capture_slack < $gain + $launch_margin || $hold_slack < $gain + $launch_margin} {
+      puts [format "Clock ECO: %s stays (launch %.1f ps, gain %.1f ps, setup at its input %.1f ps, hold after it %.1f ps)" \
+        $inst_name $launch_slack $gain $capture_slack $hold_slack]
+      continue
+    }
+    lappend launch_moves [list $inst_name [[[$top findITerm A] getNet] getName]]
+    lappend pass_moves [lindex $launch_moves end]
+    puts [format "Clock ECO: %s takes a leaf of its own above %s (launch %.1f ps, gain about %.1f ps, setup at its input %.1f ps, hold after it %.1f ps)" \
+      $inst_name [$top getName] $launch_slack $gain $capture_slack $hold_slack]
+  }
+  if {![llength $pass_moves]} {
+    break
+  }
+  if {!$clock_eco_dry_run} {
+    foreach entry $pass_moves {
+      lassign $entry name net_name
+      set register [sta::sta_to_db_inst [get_cells $name]]
+      set clock_iterm [$register findITerm CLK]
+      set leaf_name clock_launch_[incr launch_leaves]
+      set leaf [odb::dbInst_create $block $launch_leaf_master $leaf_name]
+      $leaf setLocation {*}[$register getLocation]
+      $leaf setPlacementStatus PLACED
+      set leaf_net [odb::dbNet_create $block ${leaf_name}_net]
+      $leaf_net setSigType CLOCK
+      [$leaf findITerm A] connect [$block findNet $net_name]
+      [$leaf findITerm Y] connect $leaf_net
+      $clock_iterm disconnect
+      $clock_iterm connect $leaf_net
+    }
+  }
+}
+
 # EDITS
 if {$clock_eco_dry_run} {
   puts "Clock ECO: dry run, nothing changed"
@@ -202,4 +331,4 @@ if {$clock_eco_dry_run} {
     $inst setLocation $x $y
   }
 }
-puts "Clock ECO: [llength $removed_buffers] delay buffers out, [llength $moved_hubs] hubs moved"
+puts "Clock ECO: [llength $removed_buffers] delay buffers out, [llength $moved_hubs] hubs moved, [llength $launch_moves] registers take an earlier clock"

@@ -96,7 +96,10 @@ foreach inst [$block getInsts] {
 set locked_cells [lock_placed_cells]
 start_eco_global_route
 unset_dont_use [get_lib_cells $::slvt_repair_cells]
-repair_timing -setup -setup_margin $margin -skip_gate_cloning
+# Pin swaps are left out. On R18c the repair swapped pins on three cells of
+# its worst path, judged on the estimate, and the routed wires to the swapped
+# pins then lost 6.4 ps against the path before the stage.
+repair_timing -setup -setup_margin $margin -skip_gate_cloning -skip_pin_swap
 set_dont_use $::dont_use_cells
 
 # Only new and resized cells are legalised.
