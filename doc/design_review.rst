@@ -60,7 +60,8 @@ First review
      - high
      - Alignment is judged in blocks delivered since release, compared at
        each overhead block.
-     - bench ``align_hold`` (differing pull patterns)
+     - bench ``align_hold`` (differing pull patterns, and members pulled on
+       their own credits with holds of up to 24 cycles)
    * - DR-5
      - The throughput figure reads about 4.1 blocks in the first saturated
        cycles, and idles inserted at a low fill are never made up.

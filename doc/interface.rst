@@ -309,14 +309,17 @@ Hold
    answered. The order reaches the members two pulls later, and a pull without
    an edit takes at most two blocks, so the idle is still queued when the order
    arrives. A group therefore inserts only while every member holds at least
-   eight blocks, or six in a cycle without a pull. Every member then makes the
-   edit at its first allowed idle, and the next edit waits until every member
-   has made this one. An order follows the previous one by at least five core
-   cycles, and by one more for each cycle in which a member still waits for a
-   pull that brings its allowed idle. A group therefore follows a difference
+   eight blocks, or six in a cycle without a pull. No order is made while a
+   member has delivered an overhead block that another member of the group has
+   not, nor in the cycle in which a member delivers one, so every member makes
+   the edit in the same overhead period. Every member then makes the edit at
+   its first allowed idle, and the next edit waits until every member has made
+   this one. An order follows the previous one by at least five core cycles,
+   and by one more for each cycle in which a member still waits for a pull
+   that brings its allowed idle. A group therefore follows a difference
    between its input and pull rates of at most one block per five cycles, and
-   of at most one block per allowed idle of the member that has the fewest. An
-   ordered edit keeps its type until every member has made it, even where the
+   of at most one block per allowed idle of the member that has the fewest.
+   An ordered edit keeps its type until every member has made it, even where the
    reference's fill has moved meanwhile. A grouped member may insert again
    before the same allowed idle. It makes an ordered deletion under the same
    proviso as a member outside every group, so at full input and pull rates a
@@ -331,27 +334,27 @@ Check
    alignment, which counts one ``GROUP_LOSS_COUNT`` event and sends the group
    back to hunt. The idles of a pull answered for an underflow count as
    delivered blocks, so an underflow breaks alignment only where it leaves the
-   counts different. Members pulled in different cycles keep their alignment as
-   long as they stay within one overhead period of each other in delivered
-   blocks and no edit is ordered while one of them has delivered an overhead
-   block that another has not. Each member makes an ordered edit before its own
-   next overhead block, so such an edit falls in different overhead periods and
-   the group loses alignment at the next check.
+   counts different. Members pulled in different cycles never lose alignment
+   for that reason alone, as long as they stay within one overhead period of
+   each other in delivered blocks.
 
-A member finds the idles for the Hold rule by the parts into which the overhead
-blocks cut its queue. It knows the last allowed idle of the part that it reads,
-of the part that it writes, and of the newest eight parts between them. An
-older part between overhead blocks counts as holding no allowed idle when its
-turn comes to be read. A part between overhead blocks keeps its last allowed
-idle as a distance from its start of at most 63 blocks, and the start is taken
-as the block after the first one of the pull that passes the overhead block
-before it. A pull that passes two overhead blocks leaves the next part unknown
-in the same way, and a pair that brings two overhead blocks leaves every part
-between overhead blocks before it unknown. These limits can keep a member from
-reporting an idle that it holds, so a group can edit less often than the rule
-allows when a queue holds more than nine overhead blocks, or more than 63
-blocks between two of them. They never make a member report an idle that it
-does not hold.
+A member reports an allowed idle for the Hold rule when either of two sources
+shows one. The first is a record of the parts into which the overhead blocks
+cut its queue. It knows the last allowed idle of the part that it reads, of the
+part that it writes, and of the newest eight parts between them. An older part
+between overhead blocks is not known when its turn comes to be read. A part
+between overhead blocks keeps its last allowed idle as a distance from its
+start of at most 63 blocks, and the start is taken as the block after the first
+one of the pull that passes the overhead block before it. A pull that passes
+two overhead blocks leaves the next part unknown in the same way, and a pair
+that brings two overhead blocks leaves every part between overhead blocks
+before it unknown. The second source is the read-ahead queue, which shows
+every allowed idle of the current overhead period that lies seven to eleven
+blocks ahead of the next block to be delivered, at any depth of the queue. A
+member whose queue holds more than nine overhead blocks, or more than 63 blocks
+between two of them, can therefore hold an allowed idle further ahead that it
+does not report, and the group then orders the edit once the idle comes within
+eleven blocks. Neither source ever shows an idle that the member does not hold.
 
 A grouped member's fill window is its setpoint raised by its offset. A write to
 ``MEMBER_CTRL`` that changes the member's group membership sends the old and

@@ -175,13 +175,20 @@ module xc_group_context (
 
     // EDITS
     // After an edit the members' reports are still those from before it, so
-    // the next order waits one cycle for reports that have seen it.
+    // the next order waits one cycle for reports that have seen it. No order
+    // is made while a member has delivered an overhead block that another
+    // has not, nor in the cycle of such a delivery, because the members'
+    // reports then refer to different overhead periods.
+    logic [7:0] snapped;
     logic       pending;
     logic [7:0] done;
     logic [1:0] settle;
+    logic       periods_differ;
     logic       order_now;
 
-    assign order_now = locked && !pending && settle == 2'd0 && !begin_hunt
+    assign periods_differ = ((snapped | overhead_out) & members) != 8'd0;
+
+    assign order_now = locked && !pending && settle == 2'd0 && !begin_hunt && !periods_differ
                     && (reference_above || reference_below)
                     && (idle_ready | ~members) == 8'hFF;
 
@@ -212,7 +219,6 @@ module xc_group_context (
     // ALIGNMENT CHECK
     // Every member snapshots its counter at the overhead block it delivers.
     // Once all members hold one, they must all match the reference's.
-    logic [7:0]  snapped;
     logic        overrun;
     logic        judge;
     logic        mismatch;

@@ -133,6 +133,8 @@ module xc_member (
     logic [1:0] consumed;
     logic [1:0] consumed_last;
     logic [1:0] overheads_consumed;
+    logic       window_ready;
+    logic       count_ready;
 
     xc_member_read u_read (
         .clk                 (clk),
@@ -160,7 +162,8 @@ module xc_member (
         .overhead_out        (overhead_out),
         .overhead_position   (overhead_position),
         .edit_done           (edit_done),
-        .overheads_consumed  (overheads_consumed)
+        .overheads_consumed  (overheads_consumed),
+        .window_ready        (window_ready)
     );
 
     xc_member_idle_count u_idle_count (
@@ -175,8 +178,11 @@ module xc_member (
         .consumed           (consumed_last),
         .overheads_consumed (overheads_consumed),
         .taking             (consumed),
-        .ready              (idle_ready)
+        .ready              (count_ready)
     );
+
+    // Either report alone shows an idle that an order still reaches.
+    assign idle_ready = count_ready || window_ready;
 
     // FILL
     // The pull's blocks are taken out of the fill through a register of

@@ -35,7 +35,8 @@ module xc_member_read (
     output logic         overhead_out,
     output logic         overhead_position,
     output logic         edit_done,
-    output logic [1:0]   overheads_consumed   // overhead blocks taken by the last pull
+    output logic [1:0]   overheads_consumed,  // overhead blocks taken by the last pull
+    output logic         window_ready         // allowed idle of this period seven to twelve places ahead
 );
 
     localparam logic [65:0] IDLE_BLOCK = 66'h79;
@@ -210,6 +211,40 @@ module xc_member_read (
             ahead_allowed  <= allowed_after;
             ahead_rich     <= fifth_after || (valid_after[2] && reading);
         end
+    end
+
+    // WINDOW REPORT
+    // The read-ahead shows the allowed idles of the current overhead period
+    // whatever the depth of the queue. A pull moves the position by three
+    // places at most, so an idle seven places ahead still has four ahead of
+    // it once this cycle's pull is answered. Places wrap at twelve ahead of
+    // the position into the slot behind it, and the right neighbour must be
+    // seen, so the window ends at eleven.
+    logic [12:0] window_valid;
+    logic [12:0] window_overhead;
+    logic [11:7] window_candidate;
+    logic [11:7] window_allowed;
+    logic [12:0] window_open;               // no overhead block from the position to here
+
+    always_comb begin
+        for (int d = 0; d < 13; d++) begin
+            window_valid[d]    = |(position & ahead(place_valid_soon, d));
+            window_overhead[d] = |(position & ahead(place_overhead_next, d));
+        end
+        for (int d = 7; d < 12; d++)
+            window_candidate[d] = |(position & ahead(place_candidate_next, d));
+        window_open[0] = !window_overhead[0];
+        for (int d = 1; d < 13; d++)
+            window_open[d] = window_open[d - 1] && !window_overhead[d];
+        for (int d = 7; d < 12; d++)
+            window_allowed[d] = window_candidate[d] && window_valid[d + 1] && window_open[d + 1];
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || flush)
+            window_ready <= 1'b0;
+        else
+            window_ready <= window_allowed != 5'd0;
     end
 
     // CANDIDATES

@@ -62,6 +62,9 @@ module nilgiri_xc_tb;
   localparam int TRAFFIC_RANDOM = 3;
   localparam int TRAFFIC_COUNT = 4;
   localparam int TRAFFIC_COPY = 5;
+  localparam int TRAFFIC_CREDIT = 6;
+  localparam int HOLD_CHANCE_PM = 10;        // per mille of the cycles in which a member has caught up
+  localparam int HOLD_LONGEST = 24;
 
   typedef struct packed {
     logic [65:0] block;
@@ -471,6 +474,9 @@ module nilgiri_xc_tb;
   int          pull_delay[MEMBERS];
   logic [31:0] pull_random[MEMBERS];
   logic [31:0] pull_history[MEMBERS];
+  int          pull_owed[MEMBERS];           // credits not yet pulled
+  int          pull_hold[MEMBERS];           // cycles left in a hold
+  bit          credit_holds = 0;             // members on credits may hold their pulls
 
   function automatic bit decide(int mode, int numerator, int denominator, inout int accumulator,
                                 inout int left, inout logic [31:0] random);
@@ -519,6 +525,37 @@ module nilgiri_xc_tb;
     pull_mode[member] = TRAFFIC_COPY;
     pull_source[member] = source;
     pull_delay[member] = delay;
+  endtask
+
+  // A member that has caught up with its credit may hold its pulls for a while, and it then pulls on every cycle
+  // until it has caught up again.
+  function automatic bit credit_pull(int m);
+    pull_accumulator[m] += pull_numerator[m];
+    if (pull_accumulator[m] >= pull_denominator[m]) begin
+      pull_accumulator[m] -= pull_denominator[m];
+      pull_owed[m]++;
+    end
+    if (credit_holds && pull_hold[m] == 0 && pull_owed[m] <= 1) begin
+      pull_random[m] = next_random(pull_random[m]);
+      if (int'(pull_random[m] % 1000) < HOLD_CHANCE_PM)
+        pull_hold[m] = 1 + int'((pull_random[m] / 1000) % HOLD_LONGEST);
+    end
+    if (pull_hold[m] > 0) begin
+      pull_hold[m]--;
+      return 0;
+    end
+    if (pull_owed[m] == 0)
+      return 0;
+    pull_owed[m]--;
+    return 1;
+  endfunction
+
+  task automatic set_credit_pull(int member, int numerator, int denominator, logic [31:0] seed);
+    set_pull(member, TRAFFIC_CREDIT, numerator, denominator);
+    pull_accumulator[member] = 0;
+    pull_owed[member] = 0;
+    pull_hold[member] = 0;
+    pull_random[member] = seed;
   endtask
 
   task automatic all_rx(int mode, int numerator = 1, int denominator = 1);
@@ -584,7 +621,9 @@ module nilgiri_xc_tb;
       end
     rx_valid <= valid;
     for (int m = 0; m < MEMBERS; m++)
-      if (pull_mode[m] != TRAFFIC_COPY)
+      if (pull_mode[m] == TRAFFIC_CREDIT)
+        pull[m] = credit_pull(m);
+      else if (pull_mode[m] != TRAFFIC_COPY)
         pull[m] = decide(pull_mode[m], pull_numerator[m], pull_denominator[m], pull_accumulator[m], pull_left[m], pull_random[m]);
     for (int m = 0; m < MEMBERS; m++)
       if (pull_mode[m] == TRAFFIC_COPY)
@@ -611,6 +650,7 @@ module nilgiri_xc_tb;
   bit          overflow_possible[MEMBERS];
   bit          insert_allowed[MEMBERS];      // for grouped members
   bit          delete_allowed[MEMBERS];
+  bit          net_edits[MEMBERS];           // readings that differ by as many insertions as deletions are one
   int          seek_first[MEMBERS];
   int          seek_last[MEMBERS];
   int          seek_underflows[MEMBERS];
@@ -804,6 +844,27 @@ module nilgiri_xc_tb;
     next_set.push_back(c);
   endfunction
 
+  function automatic candidate_t net_reading(candidate_t c);
+    c.inserts -= c.deletes;
+    c.deletes = 0;
+    return c;
+  endfunction
+
+  // An insertion in front of an idle and the deletion of that idle leave the output as it was, so a member that
+  // may make both would add readings at every idle.
+  function automatic void merge_net_edits();
+    candidate_t kept[$];
+    bit seen;
+    foreach (next_set[i]) begin
+      seen = 0;
+      foreach (kept[j])
+        seen |= net_reading(kept[j]) == net_reading(next_set[i]);
+      if (!seen)
+        kept.push_back(next_set[i]);
+    end
+    next_set = kept;
+  endfunction
+
   function automatic bit take(int m, int index, logic [65:0] block, inout candidate_t c);
     entry_t x;
     logic [1:0] source;
@@ -918,8 +979,8 @@ module nilgiri_xc_tb;
         offer(n);
       end
 
-    // INSERTION
-    if (may_insert && b0 == IDLE && allowed0 && !c.inserted) begin
+    // INSERTION, where a grouped member may insert twice in front of one idle
+    if (may_insert && b0 == IDLE && allowed0 && (!c.inserted || grouped)) begin
       n = shifted;
       if (take(m, p, b1, n)) begin
         n.p = p + 1;
@@ -1129,6 +1190,8 @@ module nilgiri_xc_tb;
         next_set.delete();
         foreach (candidates[m][i])
           expand(m, t, candidates[m][i], b0, b1);
+        if (net_edits[m])
+          merge_net_edits();
         if (next_set.size() == 0)
           lose(m, t, b0, b1, "no reading of the interface gives this pull");
         else if (next_set.size() > CANDIDATE_LIMIT)
@@ -1700,6 +1763,7 @@ module nilgiri_xc_tb;
       overflow_possible[m] = 0;
       insert_allowed[m] = 0;
       delete_allowed[m] = 0;
+      net_edits[m] = 0;
       expected_offset[m] = 0;
       expected_oh_errors[m] = 0;
       hunt_from[m] = 0;
@@ -2183,7 +2247,8 @@ module nilgiri_xc_tb;
   endtask
 
   // RUN: ALIGN
-  // DR-1 and DR-2: hunts from an arbitrary start, with skews of 0 and 880 blocks, one started between starts
+  // DR-1 and DR-2: hunts from an arbitrary start, with skews of 0 and 880 blocks, one started between starts, and
+  // leads that hold up to 26 overhead blocks
   task automatic join_group(int m, int g);
     cfg_in_group[m] = 1;
     cfg_group[m] = g;
@@ -2296,7 +2361,8 @@ module nilgiri_xc_tb;
       expected_oh_errors[i] += 1;
     hunt_all(1, 3, 1);
     hunt_in_edits();
-    $display("align: group 0 skews 0 and 1 released at pull %0d, group 1 skew 880 released at pull %0d, then regrouped, then all members twice with starts on either block, then %0d moves in traffic",
+    hold_very_deep();
+    $display("align: group 0 skews 0 and 1 released at pull %0d, group 1 skew 880 released at pull %0d, then regrouped, then all members twice with starts on either block, then %0d moves in traffic, then insertions with leads of 10 to 24 overhead periods",
              releases[0], releases[1], FLUSH_TRIALS);
   endtask
 
@@ -2396,6 +2462,7 @@ module nilgiri_xc_tb;
       expected_oh_errors[m] = -1;
       insert_allowed[m] = 0;
       delete_allowed[m] = 0;
+      net_edits[m] = 0;
     end
     for (int m = 0; m < MEMBERS; m++) begin
       group = first_group[m] ? 0 : 1;
@@ -2708,12 +2775,13 @@ module nilgiri_xc_tb;
           $sformatf("group inserts differ or are missing: INSERT_COUNT %0d %0d %0d %0d %0d %0d %0d %0d", inserts[0], inserts[1],
                     inserts[2], inserts[3], inserts[4], inserts[5], inserts[6], inserts[7]));
 
-    // group edits at low fill and with a deep queue
+    // group edits at low fill, with a deep queue and under pull skew
     hold_low_fill();
     hold_setpoint_raise();
     hold_deep_queue();
     hold_near_idle();
-    $display("align_hold: %0d group deletions on each member, a loss of alignment by underflow, three more hunts, then insertions at a fill of 16, after a setpoint raise, with a member five overhead periods deep and with idles close behind the overhead blocks",
+    hold_pull_skew();
+    $display("align_hold: %0d group deletions on each member, a loss of alignment by underflow, three more hunts, then insertions at a fill of 16, after a setpoint raise, with a member five overhead periods deep, with idles close behind the overhead blocks and with members pulled on their own credits",
              deletes[5]);
   endtask
 
@@ -2883,6 +2951,251 @@ module nilgiri_xc_tb;
     check_group(0, 3, 5, 8'h60);
     check_member(5);
     check_member(6);
+  endtask
+
+  // GROUP EDITS UNDER PULL SKEW
+  localparam int PULL_SKEW_SETTLE_CYCLES = 2000;
+  localparam int PULL_SKEW_CYCLES = 8000;
+  localparam int PULL_SKEW_NET_INSERTS = 100;
+  localparam int PULL_SKEW_LOWEST_FILL = 40;
+  localparam int PULL_SKEW_HIGHEST_FILL = 112;
+  localparam int PULL_SKEW_LEAST_SPREAD = 20;
+  localparam int FILL_READ_STEP = 200;
+
+  // the lowest and highest FILL of member m, read in traffic
+  task automatic watch_fill(int m, int cycles, output int lowest, output int highest);
+    logic [31:0] fill;
+    int last_cycle;
+    lowest = 2047;
+    highest = 0;
+    last_cycle = core_cycle + cycles;
+    while (core_cycle < last_cycle) begin
+      wait_core(FILL_READ_STEP);
+      read_register(member_address(m, FILL), fill);
+      lowest = (int'(fill[10:0]) < lowest) ? int'(fill[10:0]) : lowest;
+      highest = (int'(fill[10:0]) > highest) ? int'(fill[10:0]) : highest;
+    end
+  endtask
+
+  // the most blocks by which a member of the mask has delivered more, and fewer, than member m, and the widest
+  // spread between any two
+  task automatic watch_skew(int m, logic [7:0] members, int cycles, output int ahead, output int behind,
+                            output int widest);
+    int most;
+    int fewest;
+    ahead = 0;
+    behind = 0;
+    widest = 0;
+    repeat (cycles) begin
+      wait_core(1);
+      most = delivered[m];
+      fewest = delivered[m];
+      for (int n = 0; n < MEMBERS; n++)
+        if (members[n]) begin
+          most = (delivered[n] > most) ? delivered[n] : most;
+          fewest = (delivered[n] < fewest) ? delivered[n] : fewest;
+        end
+      ahead = (most - delivered[m] > ahead) ? most - delivered[m] : ahead;
+      behind = (delivered[m] - fewest > behind) ? delivered[m] - fewest : behind;
+      widest = (most - fewest > widest) ? most - fewest : widest;
+    end
+  endtask
+
+  // With net_edits set the scoreboard knows only insertions less deletions, so a reading that agrees with FILL,
+  // UNDERFLOW_COUNT and that difference takes the register counts.
+  task automatic take_edit_counts(int m);
+    logic [31:0] fill;
+    logic [31:0] underflows;
+    logic [31:0] inserts;
+    logic [31:0] deletes;
+    candidate_t kept[$];
+    candidate_t c;
+    if (state[m] != ST_RUN)
+      return;
+    read_register(member_address(m, FILL), fill);
+    read_register(member_address(m, UNDERFLOW_COUNT), underflows);
+    read_register(member_address(m, INSERT_COUNT), inserts);
+    read_register(member_address(m, DELETE_COUNT), deletes);
+    foreach (candidates[m][i]) begin
+      c = candidates[m][i];
+      if (stream_total(m) - c.p == int'(fill[10:0]) && counter_value(c.underflows) == int'(underflows)
+          && c.inserts - c.deletes == int'(inserts) - int'(deletes)) begin
+        c.inserts = int'(inserts);
+        c.deletes = int'(deletes);
+        kept.push_back(c);
+      end
+    end
+    c = candidates[m].size() > 0 ? candidates[m][0] : fresh_candidate(stream_total(m));
+    check(kept.size() > 0,
+          $sformatf("member %0d registers FILL %0d UNDERFLOW %0d INSERT %0d DELETE %0d; scoreboard has %0d left, %0d underflows, %0d insertions less deletions",
+                    m, fill[10:0], underflows, inserts, deletes, stream_total(m) - c.p, c.underflows, c.inserts - c.deletes));
+    if (kept.size() > 0)
+      candidates[m] = kept;
+  endtask
+
+  // Each member of group 0 pulls on its own credit of 69.7% against 69% for the input, and from the release on
+  // holds its pulls at random, so that the members' delivered counts differ by up to 34 blocks in either order.
+  // A hold before the release would carry over into every later count. The other members copy the pulls of group
+  // 0's lowest member. A hold of the reference lifts its fill by up to 33 blocks, so the group may delete as well
+  // as insert.
+  task automatic pull_skew_case(int spacing, logic [7:0] members, int extra[MEMBERS], logic [31:0] seed);
+    logic [31:0] inserts[MEMBERS];
+    logic [31:0] deletes[MEMBERS];
+    logic [31:0] losses;
+    int leads[MEMBERS];
+    int reference;
+    int first;
+    int lowest;
+    int highest;
+    int fewest;
+    int most;
+    int net;
+    int ahead;
+    int behind;
+    int widest;
+    bit tracked;
+    regroup(members, spacing, 4, 333);
+    place_streams(spacing, extra);
+    group_same_pulls[0] = 0;
+    reference = -1;
+    first = -1;
+    for (int m = 0; m < MEMBERS; m++) begin
+      insert_allowed[m] = 1;
+      delete_allowed[m] = 1;
+      net_edits[m] = 1;
+      if (members[m] && first < 0)
+        first = m;
+      if (members[m] && (reference < 0 || extra[m] > extra[reference]))
+        reference = m;
+    end
+    for (int m = 0; m < MEMBERS; m++)
+      leads[m] = members[m] ? extra[reference] - extra[m] : 0;
+
+    // own credits
+    all_rx(TRAFFIC_RATIO, 69, 100);
+    for (int m = 0; m < MEMBERS; m++)
+      if (members[m])
+        set_credit_pull(m, 697, 1000, mix(seed + 32'(m)));
+      else
+        copy_pull(m, first, 0);
+    wait_released(8'hFF, 3000);
+    credit_holds = 1;
+    expect_leads(0, reference, leads, members);
+    clear_overhead_errors();
+    wait_core(PULL_SKEW_SETTLE_CYCLES);
+    fork
+      watch_fill(reference, PULL_SKEW_CYCLES, lowest, highest);
+      watch_skew(reference, members, PULL_SKEW_CYCLES, ahead, behind, widest);
+    join
+
+    // counts with the traffic stopped
+    quiesce();
+    credit_holds = 0;
+    fewest = 1 << 20;
+    most = -(1 << 20);
+    for (int m = 0; m < MEMBERS; m++)
+      if (members[m]) begin
+        read_register(member_address(m, INSERT_COUNT), inserts[m]);
+        read_register(member_address(m, DELETE_COUNT), deletes[m]);
+        net = int'(inserts[m]) - int'(deletes[m]);
+        fewest = (net < fewest) ? net : fewest;
+        most = (net > most) ? net : most;
+      end
+    read_register(group_address(0, GROUP_LOSS_COUNT), losses);
+    $display("pull skew: spacing %0d, members %b, seed %h: delivered up to %0d ahead of and %0d behind reference %0d, %0d apart at most, its INSERT_COUNT %0d DELETE_COUNT %0d, FILL %0d to %0d, GROUP_LOSS_COUNT %0d",
+             spacing, members, seed, ahead, behind, reference, widest, inserts[reference], deletes[reference], lowest,
+             highest, losses);
+    tracked = 1;
+    for (int m = 0; m < MEMBERS; m++)
+      tracked &= !members[m] || state[m] == ST_RUN;
+    check(!tracked || (ahead >= PULL_SKEW_LEAST_SPREAD && behind >= PULL_SKEW_LEAST_SPREAD && widest < spacing),
+          $sformatf("bench: the pulls of group 0 at spacing %0d came %0d blocks ahead of and %0d behind its reference and spread over %0d",
+                    spacing, ahead, behind, widest));
+    check(int'(inserts[reference]) - int'(deletes[reference]) >= PULL_SKEW_NET_INSERTS,
+          $sformatf("group 0 at spacing %0d under pull skew: reference INSERT_COUNT %0d, DELETE_COUNT %0d; the rate offset calls for some 124 more insertions than deletions",
+                    spacing, inserts[reference], deletes[reference]));
+    check(most <= fewest + 1,
+          $sformatf("group 0 at spacing %0d under pull skew: insertions less deletions range from %0d to %0d over its members",
+                    spacing, fewest, most));
+    check(lowest >= PULL_SKEW_LOWEST_FILL && highest <= PULL_SKEW_HIGHEST_FILL,
+          $sformatf("group 0 at spacing %0d under pull skew: reference FILL from %0d to %0d, expected %0d to %0d around its window of 48 to 80",
+                    spacing, lowest, highest, PULL_SKEW_LOWEST_FILL, PULL_SKEW_HIGHEST_FILL));
+    expect_no_underflow(members, "members pulled in different cycles must not run empty");
+    check_group(0, 3, reference, members);
+    for (int m = 0; m < MEMBERS; m++) begin
+      take_edit_counts(m);
+      if (members[m])
+        check_member(m);
+    end
+  endtask
+
+  // two, three and four members skewed by up to 59 blocks
+  task automatic hold_pull_skew();
+    pull_skew_case(181, 8'h07, '{0, 23, 57, 0, 0, 0, 0, 0}, 32'h0000_0B51);
+    pull_skew_case(64, 8'h18, '{0, 0, 0, 41, 0, 0, 0, 0}, 32'h0000_0C07);
+    pull_skew_case(200, 8'h0F, '{12, 59, 0, 35, 0, 0, 0, 0}, 32'h0000_0D3A);
+  endtask
+
+  // GROUP EDITS WITH A VERY DEEP QUEUE
+  localparam int VERY_DEEP_SETTLE_CYCLES = 2000;
+  localparam int VERY_DEEP_CYCLES = 6000;
+  localparam int VERY_DEEP_INSERTS = 80;
+  localparam int VERY_DEEP_LOWEST_FILL = 44;
+
+  // The leader's stream runs lead blocks ahead of the reference's, so that its queue holds 10 to 26 overhead
+  // blocks, and MAX_SKEW lets the hunt take that lead. A multiframe longer than twice the lead and 100 blocks
+  // keeps the leader's next start the one that pairs with the reference's. Both members are pulled in the same
+  // cycles, on 69% of cycles against 68.3% for the input, so the group must insert.
+  task automatic very_deep_case(int spacing, int mf_length, int lead, int reference, int leader);
+    logic [31:0] inserts;
+    logic [31:0] fill;
+    logic [31:0] losses;
+    logic [7:0] members;
+    int extra[MEMBERS] = '{default: 0};
+    int leads[MEMBERS] = '{default: 0};
+    int lowest;
+    int highest;
+    members = 8'(1 << reference) | 8'(1 << leader);
+    extra[reference] = lead;
+    leads[leader] = lead;
+    regroup(members, spacing, mf_length, 333);
+    place_streams(lead - spacing / 2, extra);
+    write_register(ADDRESS_MAX_SKEW, lead + 20);
+    cfg_max_skew = lead + 20;
+    for (int m = 0; m < MEMBERS; m++) begin
+      set_setpoint(m, 64, 16);
+      insert_allowed[m] = 1;
+    end
+    all_rx(TRAFFIC_RATIO, 683, 1000);
+    group_pulls();
+    wait_released(8'hFF, 4000);
+    expect_leads(0, reference, leads, members);
+    clear_overhead_errors();
+    wait_core(VERY_DEEP_SETTLE_CYCLES);
+    watch_fill(reference, VERY_DEEP_CYCLES, lowest, highest);
+
+    quiesce();
+    read_register(member_address(reference, INSERT_COUNT), inserts);
+    read_register(member_address(reference, FILL), fill);
+    read_register(group_address(0, GROUP_LOSS_COUNT), losses);
+    $display("very deep: spacing %0d, multiframe %0d, lead %0d: reference %0d INSERT_COUNT %0d, FILL %0d to %0d, GROUP_LOSS_COUNT %0d",
+             spacing, mf_length, lead, reference, inserts, lowest, highest, losses);
+    check(inserts >= VERY_DEEP_INSERTS && lowest >= VERY_DEEP_LOWEST_FILL,
+          $sformatf("group 0 with a member %0d overhead periods deep: reference INSERT_COUNT %0d, FILL down to %0d; the group must insert while the reference's fill is under 48",
+                    lead / spacing, inserts, lowest));
+    expect_no_underflow(members, "a group under its window must insert, however many overhead blocks a member holds");
+    check_group(0, 3, reference, members);
+    check_member(reference);
+    check_member(leader);
+    write_register(ADDRESS_MAX_SKEW, 900);
+    cfg_max_skew = 900;
+  endtask
+
+  // leads of 19, 24 and 10 overhead periods
+  task automatic hold_very_deep();
+    very_deep_case(36, 48, 700, 0, 1);
+    very_deep_case(27, 56, 650, 4, 5);
+    very_deep_case(55, 24, 580, 7, 6);
   endtask
 
   // RUN: FILL
@@ -3597,6 +3910,8 @@ module nilgiri_xc_tb;
       pull_history[m] = 0;
       pull_source[m] = 0;
       pull_delay[m] = 0;
+      pull_owed[m] = 0;
+      pull_hold[m] = 0;
       set_rx(m, TRAFFIC_OFF);
       set_pull(m, TRAFFIC_OFF);
       expected_base[m] = 0;
@@ -3635,13 +3950,14 @@ module nilgiri_xc_tb;
     busy_request = '0;
     busy_since = 0;
     rx_common = 0;
+    credit_holds = 0;
     reset_streams(20461, 256, 150, 0);
     reset_bench_state();
   endtask
 
   initial begin : watchdog
-    #(100_000.0);
-    fail("watchdog: the run did not finish in 100 us of simulated time");
+    #(150_000.0);
+    fail("watchdog: the run did not finish in 150 us of simulated time");
     finish_run();
   end
 
