@@ -316,9 +316,13 @@ Hold
    its first allowed idle, and the next edit waits until every member has made
    this one. An order follows the previous one by at least five core cycles,
    and by one more for each cycle in which a member still waits for a pull
-   that brings its allowed idle. A group therefore follows a difference
-   between its input and pull rates of at most one block per five cycles, and
-   of at most one block per allowed idle of the member that has the fewest.
+   that brings its allowed idle. From one edit to the next a member
+   therefore delivers the blocks of about six cycles, three while the edit
+   is reported and the next order is made and three while that order reaches
+   it, and then the blocks up to its next allowed idle. At 69% pulls with one
+   allowed idle in every four blocks, that is about 14 blocks an edit, so a
+   group of two or three members pulled in the same cycles follows a
+   difference between its input and pull rates of up to 7% of the pull rate.
    An ordered edit keeps its type until every member has made it, even where the
    reference's fill has moved meanwhile. A grouped member may insert again
    before the same allowed idle. It makes an ordered deletion under the same
