@@ -107,6 +107,62 @@ estimate. The 21st miss is the transmit port's ``pull[0]`` register from
 its input port (-21.1 ps), whose input wire takes 153.7 ps through the
 ``AND2x4`` in front of the register.
 
+ECO stages
+~~~~~~~~~~
+
+``THREADS=10 make final`` then ran the ECO stages on the routed database
+(the ECO stage at 0a0be5e's clock ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R19
+     - R18c
+   * - ECO, on the routed and extracted database
+     - setup -44.69 ps (TNS -300.07 ps) at SS in ``func_a`` before any
+       edit; clock ECO: 5 delay buffers out, member 0's falling hub moved,
+       7 registers on leaves of their own (below); 627 new, 21 resized, 1
+       moved, 567 reconnected and 5 removed cells, 1,864 nets routed clean
+       in one attempt (30 min); after its route setup -24.74 ps (TNS -69.26
+       ps), hold +8.53 ps, 2 pins over the 320 ps slew limit; 2,578 s
+     - -40.51 ps before, -37.80 ps after its route
+   * - Vt swap
+     - 20 swaps (13 cells L to SL); setup +0.54 ps at SS, hold +8.53 ps at
+       FF; 183 s
+     - 8 swaps, -13.36 ps
+   * - Skew ECO
+     - sinks from 331.5 to 406.0 ps at SS, spread 74.6 ps; nothing to move;
+       173 s
+     - nothing to move
+
+The clock ECO's new step chose these registers, each fed from a new
+``BUFx4`` (``clock_launch_1`` to ``_7``) on the input net of the delay
+buffers above its old leaf:
+
+.. code-block:: text
+
+   member 7 fill_below      launch -44.7 ps, gain about 21.0 ps, input setup 147.4 ps, hold after 132.0 ps
+   member 0 fill_above      launch -19.7 ps, gain about 33.1 ps, input setup 124.6 ps, hold after 123.9 ps
+   member 0 in_data_n[57]   launch  -5.9 ps, gain about 31.3 ps, input setup 483.2 ps, hold after 211.7 ps
+   member 7 fill_above      launch -17.5 ps, gain about 21.4 ps, input setup 112.3 ps, hold after 110.2 ps
+   member 0 pending_insert  launch  -6.9 ps, gain about 29.9 ps, input setup 176.0 ps, hold after 119.1 ps
+   member 7 pending_insert  launch  -8.8 ps, gain about 19.9 ps, input setup 185.3 ps, hold after 114.7 ps
+   member 0 pending_delete  launch  -5.7 ps, gain about 29.9 ps, input setup 147.5 ps, hold after 141.4 ps
+
+Member 0's ``fill_below`` stayed, with 15.2 ps of setup at its input. After
+the ECO route the worst path was still member 7's ``fill_below`` to
+``out_data[5]`` (-24.7 ps), now launched at 338.6 ps through
+``clock_launch_1``; its data path crosses an ``OAI22x1`` that drives 22.9 fF
+at 210 ps of slew. The Vt swap stage then met setup on the stage's own
+report.
+
+The ECO stage's slew step sized up 10 drivers, but two pins stay over the
+320 ps limit at SS, because their drivers have no larger size in their
+threshold voltage: ``_118691_`` (``AOI22x1_ASAP7_75t_L``, 333.1 ps) and
+the input of ``wire37844`` (344.5 ps). No later stage repairs slew, so
+these two stand open for sign-off's ``electrical`` check.
+
 Routed layout
 ~~~~~~~~~~~~~
 

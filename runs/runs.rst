@@ -235,3 +235,12 @@ area is the standard-cell area with taps after the stage.
      - 0; detailed route 0 violations after 13 iterations
      - not run
      - 44,855 um2 with the RAMs (global route), 19,511 um2 of standard cells
+   * - R19 pulls apart and deep queues (``runs/r19_pulls_and_deep_queues.rst``)
+     - 0708ef5 to 0a0be5e
+     - ECO, Vt swap and skew ECO stages; setup ECO running
+     - +0.54 ps (SS, ``func_a``, Vt swap stage's report)
+     - 0.00 ps (Vt swap stage's report)
+     - +8.53 ps (FF, Vt swap stage's report)
+     - 0; detailed route 0 violations after 15 iterations
+     - not run
+     - 44,973 um2 with the RAMs (global route)

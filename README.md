@@ -17,22 +17,24 @@ at 1.125 GHz (SS, 0.63 V, 100 C), in modes `func_a`, `func_b` and `shift`.
 `scripts/layout_picture.tcl` from its `final.odb`: macro rows on the north
 and south edges, receive port on the west, transmit port on the east.*
 
-**Status: the RTL changed after R17, and the new RTL's layout is routed but
-misses setup at SS; not signed off.** Commit 798ec0e mends three group-edit
-bugs in the RTL (readiness at low fill, readiness with many overhead blocks
-queued, edit events at a hunt's flush) and da59de0 bounds the transmit
-port's reset synchronizer. The first layout attempt on the new RTL, R18,
-stopped in the global route stage with overflow in the centre band. R18c
-(868ff24, `runs/r18_group_edits.rst`) keeps the idle report's registers out
-of the member area step: global route with no overflow, detailed route with
-no violations (1,822,908 um), and after the ECO and Vt swap stages setup
--13.36 ps at SS in `func_a` at member 7's read register `out_data[91]`, from
-`fill_above`, with hold met at every corner (+6.91 ps at FF). The setup ECO
-stage added at 26a2bcc (`make eco-setup`) swapped pins on that path and
-left it at -19.78 ps once routed, so the hold ECO stage fails on its SS
-report and no final database, sign-off run or own check exists for the new
-RTL. `make final` now builds the new RTL, so every figure below from R17
-and earlier belongs to the frozen RTL at the commits named. R15 is the last
+**Status: the RTL changed after R17, and the new RTL's layout, R19, is
+routed and through the ECO stages but not signed off.** Commits 798ec0e and
+0708ef5 mend five group-edit bugs in the RTL (readiness at low fill and with
+many overhead blocks queued, edit events at a hunt's flush, orders while
+members pulled in different cycles straddle an overhead block, readiness
+with ten or more overhead blocks queued), and da59de0 bounds the transmit
+port's reset synchronizer. R19 (`runs/r19_pulls_and_deep_queues.rst`) lays
+out the RTL of 0708ef5 from synthesis: 82,706 cells, global route with no
+overflow, detailed route with no violations (1,832,254 um), and after the
+ECO stage (whose clock ECO gives seven registers that launched setup misses
+from behind balance buffers leaves of their own) and the Vt swap stage
+setup +0.54 ps at SS in `func_a` and hold +8.53 ps at FF, on the stages' own
+reports. Two pins stay over the 320 ps slew limit at SS after the ECO
+route. The setup ECO, hold ECO and final stages, sign-off, the project's
+own checks and the hand-off views have not yet run on R19. R18c, the layout
+of 798ec0e's RTL alone (`runs/r18_group_edits.rst`), was routed but missed
+setup at SS. `make final` builds the new RTL, so every figure below from
+R17 and earlier belongs to the frozen RTL at the commits named. R15 is the last
 release and R17 the last whole sign-off run, both on the frozen RTL. Before the RTL change: R15
 (`runs/r15_skew_eco.rst`) is R14's routed layout with the skew ECO of
 `flow/eco_skew.tcl`, which gave the farthest loads of member 3's clock root a
@@ -138,9 +140,9 @@ Every figure above comes from the run named beside it, recorded in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen as of commit a5f54bb. Commit 798ec0e changes it, for the
-three failing bench tests that its message and `runs/r18_group_edits.rst`
-name. Runs R05, R06 and R07 were built from the
+The RTL is frozen as of commit a5f54bb. Commits 798ec0e and 0708ef5 change
+it, for the failing bench tests that their messages and
+`runs/r18_group_edits.rst` and `runs/r19_pulls_and_deep_queues.rst` name. Runs R05, R06 and R07 were built from the
 same RTL (R05 from branch point f2548c4, whose `rtl/` is identical). After the freeze an RTL
 change needs a reason from a sign-off report, a review finding or a failing
 test, given in its commit message and in the record of the first run that
@@ -185,7 +187,10 @@ slew and clock pin slew, hold in `func_a` with an allowance for the ring
 inputs in `shift`, scan hold), moves the trunk to a legal width rule, and
 routes only the nets it changed, each route attempt in an OpenROAD session
 of its own. `make final` takes the ECO database (`ECO=0` takes the routed
-one). `ECO_CLOCK=1` adds the clock ECO of `flow/eco_clock.tcl`, and
+one). `ECO_CLOCK=1` adds the clock ECO of `flow/eco_clock.tcl` (delay
+buffers out where their sinks are late, falling hubs moved, and, from R19
+on, a leaf buffer of its own for a register that launches a setup miss from
+behind a delay buffer), and
 `ECO_VT=1` adds `make eco-vt`, a setup repair on the routed and extracted
 database that only swaps cells to a faster threshold voltage of the same
 footprint, so no wire changes. Both together built R14 (`ECO_CLOCK=0
