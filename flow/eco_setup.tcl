@@ -99,7 +99,15 @@ unset_dont_use [get_lib_cells $::slvt_repair_cells]
 # Pin swaps are left out. On R18c the repair swapped pins on three cells of
 # its worst path, judged on the estimate, and the routed wires to the swapped
 # pins then lost 6.4 ps against the path before the stage.
-repair_timing -setup -setup_margin $margin -skip_gate_cloning -skip_pin_swap
+# Rebuffering can stop on RSZ-0074 where the incremental global route does
+# not reach every pin of a routed net (R19, on the net of _089380_, and
+# without buffering on the net of place19054). The repair then runs again
+# without buffering or buffer removal, as in the ECO stage, from whatever
+# the first run changed, which the route loop picks up like any other change.
+if {[catch {repair_timing -setup -setup_margin $margin -skip_gate_cloning -skip_pin_swap} message]} {
+  puts "Setup ECO: the repair with buffering stopped ($message); repairing again without buffering or buffer removal"
+  repair_timing -setup -setup_margin $margin -skip_gate_cloning -skip_pin_swap -skip_buffering -skip_buffer_removal
+}
 set_dont_use $::dont_use_cells
 
 # Only new and resized cells are legalised.
