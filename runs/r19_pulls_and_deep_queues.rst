@@ -135,6 +135,14 @@ ECO stages
      - sinks from 331.5 to 406.0 ps at SS, spread 74.6 ps; nothing to move;
        173 s
      - nothing to move
+   * - Setup ECO
+     - one endpoint under the 5 ps margin (member 7's ``out_data[5]``,
+       +0.54 ps); the repair with buffering stopped on ``RSZ-0074`` at the
+       net of ``_089380_`` (the first try, at 0a0be5e, failed the stage, and
+       so did a second without buffering alone, at ``place19054``'s net);
+       from fa3b705 the repair runs again with the ECO stage's flags and
+       left +3.41 ps on the estimate of the new wires
+     - resized one cell, swapped pins on three; -19.78 ps once routed
 
 The clock ECO's new step chose these registers, each fed from a new
 ``BUFx4`` (``clock_launch_1`` to ``_7``) on the input net of the delay
