@@ -171,8 +171,11 @@ endif
 # and reads the wires before the SDC, as sign-off times it, and routes what
 # it changed with the ECO stage's route loop in the folder eco_setup/. Where
 # every setup endpoint has the margin, the database passes on unchanged.
-# ECO_SETUP=1 is the setting from R18c on; ECO_SETUP=0 leaves it out.
-ECO_SETUP ?= 1
+# It lost setup once routed on both runs that used it: R18c (+5.57 ps on
+# the estimate, -19.78 ps routed) and R19 (+3.41 ps on the estimate, -1.31
+# ps routed, from +0.54 ps before it). ECO_SETUP=0, the default from R19 on,
+# leaves it out; ECO_SETUP=1 runs it.
+ECO_SETUP ?= 0
 ECO_SETUP_MARGIN ?= 5
 SETUP_DIR = $(FLOW_DIR)/eco_setup
 eco-setup: $(PRE_SETUP_STAGE)

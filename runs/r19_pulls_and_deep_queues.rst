@@ -141,8 +141,15 @@ ECO stages
        net of ``_089380_`` (the first try, at 0a0be5e, failed the stage, and
        so did a second without buffering alone, at ``place19054``'s net);
        from fa3b705 the repair runs again with the ECO stage's flags and
-       left +3.41 ps on the estimate of the new wires
+       left +3.41 ps on the estimate of the new wires, by resizing
+       ``_089630_`` to ``AO221x2``; its route loop took 38 min for 6 nets
      - resized one cell, swapped pins on three; -19.78 ps once routed
+   * - Hold ECO, on the setup ECO's database
+     - no hold endpoint under 0 ps in any of its reports (``func_b`` at FF
+       +8.72 ps, ``shift`` at FF +9.61 ps, TT +19.36 ps, SS +36.73 ps),
+       but setup -1.31 ps at SS in ``func_a`` at the same ``out_data[5]``, so
+       the stage failed as on R18c
+     - failed on -19.78 ps
 
 The clock ECO's new step chose these registers, each fed from a new
 ``BUFx4`` (``clock_launch_1`` to ``_7``) on the input net of the delay

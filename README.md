@@ -198,10 +198,12 @@ ECO_VT=0` built R11). `ECO_SKEW=1` adds `make eco-skew` after them, which
 gives the latest outlying loads of a clock root a root of their own and
 routes the changed nets with the ECO stage's route loop. All three are the
 defaults, and with them the flow built R15 on R14's folder. `ECO_SETUP=1`
-(R18c on) adds `make eco-setup` after them: a setup repair in `func_a`, with
+adds `make eco-setup` after them: a setup repair in `func_a`, with
 buffering, in a session that loads the slow corner alone and reads the
 wires before the SDC, followed by the ECO route loop; it passes the
-database on unchanged where every setup endpoint has 5 ps. `ECO_HOLD=1`,
+database on unchanged where every setup endpoint has 5 ps. It lost setup
+once routed on R18c and R19, so the default is `ECO_SETUP=0` from R19 on.
+`ECO_HOLD=1`,
 also a default, adds `make eco-hold` last: a hold repair in a session that
 loads the fast corner alone and reads the wires before the SDC, as sign-off
 times it, followed by the ECO route loop (R17). Results go to `build/flow/`;
