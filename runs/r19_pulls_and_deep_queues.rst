@@ -150,6 +150,17 @@ ECO stages
        but setup -1.31 ps at SS in ``func_a`` at the same ``out_data[5]``, so
        the stage failed as on R18c
      - failed on -19.78 ps
+   * - Hold ECO, on the skew ECO's database (``ECO_SETUP=0``, a846bbb)
+     - 0 hold endpoints under 5 ps at FF in ``func_a``, so nothing to
+       repair; routed reports: hold +8.72 ps (``func_a`` and ``func_b`` at
+       FF), +9.61 ps (``shift`` at FF), +19.36 ps (TT), +36.73 ps (SS);
+       setup +0.54 ps at SS in ``func_a`` (member 7's ``out_data[5]`` from
+       ``fill_below``)
+     - not reached
+   * - Final
+     - ``final.odb`` and ``final.gds``, 129 s; 108,134 logic cells (44,711
+       RVT, 60,332 LVT, 3,091 SLVT)
+     - not reached
 
 The clock ECO's new step chose these registers, each fed from a new
 ``BUFx4`` (``clock_launch_1`` to ``_7``) on the input net of the delay
@@ -178,10 +189,38 @@ threshold voltage: ``_118691_`` (``AOI22x1_ASAP7_75t_L``, 333.1 ps) and
 the input of ``wire37844`` (344.5 ps). No later stage repairs slew, so
 these two stand open for sign-off's ``electrical`` check.
 
+Own checks on the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-slvt check-floorplan check-clock``:
+
+- ``check-slvt``: PASS, SLVT 2.86% of the logic cells (limit 25%).
+- ``check-floorplan``: PASS, 16 of 16 rules; starting utilization 46.38%,
+  placed 49.98% with taps, 16 chains of 1,644 to 1,645 flops.
+- ``check-clock``: FAIL on insertion alone, as on R15 and R17 (the
+  ``clock_tree`` row of ``signoff/pending``). From the PLL pin, on the
+  final extraction of each corner:
+
+  .. code-block:: text
+
+     mode    corner insertion ps  skew ps  earliest ps
+     func_a  SS        386.7       71.0      315.7
+     func_a  TT        307.8       65.2      242.6
+     func_a  FF        267.1       65.7      201.4
+     func_b  SS        384.8       71.0      313.7
+     FAIL: func_a SS: insertion 386.7 ps at u_egress.g_member[3].u_member.u_buffer.u_ram.u_high/clk
+
+  Skew is within 80 ps at every corner in both modes; insertion misses
+  350 ps at SS by 36.7 ps (R15: 382.8 ps, R17: 384.3 ps).
+
+Not run on R19: ``check-scan``, ``check-reset``, ``check-switch``,
+``check-mux-pulse``, the hand-off views and the port latency.
+
 Routed layout
 ~~~~~~~~~~~~~
 
 .. image:: ../doc/images/r19_route.png
 
 The routed database, drawn by ``scripts/layout_picture.tcl`` from
-``7_route.odb``.
+``7_route.odb``. The final database (``doc/images/r19_final.png``) looks the
+same at this scale.
