@@ -236,11 +236,11 @@ area is the standard-cell area with taps after the stage.
      - not run
      - 44,855 um2 with the RAMs (global route), 19,511 um2 of standard cells
    * - R19 pulls apart and deep queues (``runs/r19_pulls_and_deep_queues.rst``)
-     - 0708ef5 to 0a0be5e
-     - ECO, Vt swap and skew ECO stages; setup ECO running
-     - +0.54 ps (SS, ``func_a``, Vt swap stage's report)
-     - 0.00 ps (Vt swap stage's report)
-     - +8.53 ps (FF, Vt swap stage's report)
+     - 0708ef5 to a846bbb
+     - final database (``ECO_SETUP=0``); no whole sign-off run
+     - +0.54 ps (SS, ``func_a``, hold ECO stage's routed report)
+     - 0.00 ps (the same report)
+     - +8.72 ps (FF, ``func_a`` and ``func_b``), +9.61 ps (FF, ``shift``)
      - 0; detailed route 0 violations after 15 iterations
      - not run
      - 44,973 um2 with the RAMs (global route)

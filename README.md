@@ -17,21 +17,24 @@ at 1.125 GHz (SS, 0.63 V, 100 C), in modes `func_a`, `func_b` and `shift`.
 `scripts/layout_picture.tcl` from its `final.odb`: macro rows on the north
 and south edges, receive port on the west, transmit port on the east.*
 
-**Status: the RTL changed after R17, and the new RTL's layout, R19, is
-routed and through the ECO stages but not signed off.** Commits 798ec0e and
-0708ef5 mend five group-edit bugs in the RTL (readiness at low fill and with
-many overhead blocks queued, edit events at a hunt's flush, orders while
-members pulled in different cycles straddle an overhead block, readiness
-with ten or more overhead blocks queued), and da59de0 bounds the transmit
-port's reset synchronizer. R19 (`runs/r19_pulls_and_deep_queues.rst`) lays
-out the RTL of 0708ef5 from synthesis: 82,706 cells, global route with no
-overflow, detailed route with no violations (1,832,254 um), and after the
-ECO stage (whose clock ECO gives seven registers that launched setup misses
-from behind balance buffers leaves of their own) and the Vt swap stage
-setup +0.54 ps at SS in `func_a` and hold +8.53 ps at FF, on the stages' own
-reports. Two pins stay over the 320 ps slew limit at SS after the ECO
-route. The setup ECO, hold ECO and final stages, sign-off, the project's
-own checks and the hand-off views have not yet run on R19. R18c, the layout
+**Status: the RTL changed after R17, and the new RTL's layout, R19, has a
+final database but no whole sign-off run; not signed off.** Commits 798ec0e
+and 0708ef5 mend five group-edit bugs in the RTL (readiness at low fill and
+with many overhead blocks queued, edit events at a hunt's flush, orders
+while members pulled in different cycles straddle an overhead block,
+readiness with ten or more overhead blocks queued), and da59de0 bounds the
+transmit port's reset synchronizer. R19 (`runs/r19_pulls_and_deep_queues.rst`)
+lays out the RTL of 0708ef5 from synthesis: 82,706 cells, global route with
+no overflow, detailed route with no violations (1,832,254 um), then the ECO
+stage (whose clock ECO gives seven registers that launched setup misses from
+behind balance buffers leaves of their own), the Vt swap, skew ECO and hold
+ECO stages and the final stage at a846bbb, with `ECO_SETUP=0`. The flow's
+own reports read setup +0.54 ps at SS in `func_a` and hold +8.72 ps at FF.
+Two pins stay over the 320 ps slew limit at SS after the ECO route.
+`make check-slvt` and `make check-floorplan` pass on R19, and `make
+check-clock` fails on insertion alone (386.7 ps at SS, skew 71.0 ps).
+Sign-off, the other own checks, the hand-off views and the port latency
+have not run on R19. R18c, the layout
 of 798ec0e's RTL alone (`runs/r18_group_edits.rst`), was routed but missed
 setup at SS. `make final` builds the new RTL, so every figure below from
 R17 and earlier belongs to the frozen RTL at the commits named. R15 is the last
