@@ -153,6 +153,18 @@ proc next_size {master} {
   return $best
 }
 
+# A logic driver at the largest size of its family takes the same size in
+# the next faster threshold voltage, SLVT included as in the setup repair.
+# Registers keep theirs. On R19 an AOI22x1 in LVT and two XOR2x2 stayed over
+# the limit for want of a larger size.
+proc faster_vt {master} {
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> cell vt]} {
+    return ""
+  }
+  set faster [string cat $cell _ASAP7_75t_ [dict get {R L L SL} $vt]]
+  return [expr {[llength [get_lib_cells -quiet */$faster]] ? $faster : ""}]
+}
+
 set slew_limit 320
 set slew_target [expr {0.9 * $slew_limit}]
 set slew_sized 0
@@ -182,7 +194,10 @@ for {set round 1} {$round <= 3} {incr round} {
     set master [get_property [get_cells $inst_name] ref_name]
     set bigger [next_size $master]
     if {$bigger eq ""} {
-      puts "Slew round $round: $inst_name ($master) has no larger size"
+      set bigger [faster_vt $master]
+    }
+    if {$bigger eq ""} {
+      puts "Slew round $round: $inst_name ($master) has no larger size or faster threshold voltage"
       continue
     }
     replace_cell [get_cells $inst_name] $bigger
