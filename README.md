@@ -30,7 +30,10 @@ stage (whose clock ECO gives seven registers that launched setup misses from
 behind balance buffers leaves of their own), the Vt swap, skew ECO and hold
 ECO stages and the final stage at a846bbb, with `ECO_SETUP=0`. The flow's
 own reports read setup +0.54 ps at SS in `func_a` and hold +8.72 ps at FF.
-Two pins stay over the 320 ps slew limit at SS after the ECO route.
+Two pins stay over the 320 ps slew limit at SS after the ECO route; from
+95b7817 on, the ECO stage's slew step also tries a faster threshold voltage
+for such drivers, which has not run yet, so `make final` at the current
+commit builds the ECO stage and the stages after it again.
 `make check-slvt` and `make check-floorplan` pass on R19, and `make
 check-clock` fails on insertion alone (386.7 ps at SS, skew 71.0 ps).
 Sign-off, the other own checks, the hand-off views and the port latency
