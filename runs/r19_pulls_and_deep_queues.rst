@@ -216,6 +216,32 @@ Own checks on the final database
 Not run on R19: ``check-scan``, ``check-reset``, ``check-switch``,
 ``check-mux-pulse``, the hand-off views and the port latency.
 
+Sign-off timing, partial
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/nilgiri_xc.toml --only timing --out
+build/signoff_r19_timing -j 8`` at a96c6cd on R19's final database was
+still timing ``func_b`` at TT when the session ended, so it gave no verdict.
+Its per-scenario reports, read as they were written (worst slack in ns;
+pins over the 320 ps slew limit):
+
+.. code-block:: text
+
+   scenario    setup    hold     slew over
+   func_a SS   0.0005   0.0367   _118691_/Y, wire37844/A
+   func_a TT   0.0781   0.0194
+   func_a FF   0.1036   0.0087
+   func_b SS   0.2555   0.0367   _118691_/Y, wire37844/A
+   func_b FF   0.3312   0.0087
+   shift  SS   0.4744   0.0367   _118691_/Y, wire37844/A
+   shift  TT   0.5143   0.0194
+   shift  FF   0.5350   0.0087
+
+Setup and hold are met in every scenario read, with +0.5 ps at the worst
+(member 7's ``out_data[5]`` from ``fill_below``, as in the flow) and +8.7 ps
+of hold at FF. The ``electrical`` check would fail on the two slew pins.
+The clock, constraint and exception checks of the group were not read.
+
 Routed layout
 ~~~~~~~~~~~~~
 

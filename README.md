@@ -36,8 +36,11 @@ for such drivers, which has not run yet, so `make final` at the current
 commit builds the ECO stage and the stages after it again.
 `make check-slvt` and `make check-floorplan` pass on R19, and `make
 check-clock` fails on insertion alone (386.7 ps at SS, skew 71.0 ps).
-Sign-off, the other own checks, the hand-off views and the port latency
-have not run on R19. R18c, the layout
+A sign-off run of the timing group alone, cut short by the end of the
+session before `func_b` at TT, read setup +0.5 ps at SS in `func_a` and
+hold +8.7 ps at FF in the scenarios it finished, with the two slew pins
+over. No whole sign-off run, the other own checks, the hand-off views and
+the port latency have run on R19. R18c, the layout
 of 798ec0e's RTL alone (`runs/r18_group_edits.rst`), was routed but missed
 setup at SS. `make final` builds the new RTL, so every figure below from
 R17 and earlier belongs to the frozen RTL at the commits named. R15 is the last
