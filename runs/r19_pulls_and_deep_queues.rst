@@ -220,7 +220,7 @@ Sign-off timing, partial
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/nilgiri_xc.toml --only timing --out
-build/signoff_r19_timing -j 8`` at a96c6cd on R19's final database was
+build/signoff_r19_timing -j 8`` at a846bbb on R19's final database was
 still timing ``func_b`` at TT when the session ended, so it gave no verdict.
 Its per-scenario reports, read as they were written (worst slack in ns;
 pins over the 320 ps slew limit):
