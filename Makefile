@@ -18,7 +18,7 @@ SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl) /opt/signoff/sdc.tcl
 COMMON_SETTINGS = --setting FLOW_DIR=$(FLOW_DIR) --setting FLOW_CORNER=$(FLOW_CORNER) \
 	--setting DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: all synth scan floorplan pdn gpl place place-report cts grt grt-shift route eco eco-vt eco-skew eco-setup eco-hold final signoff bench ci ci-flow synth-timing clean \
+.PHONY: all synth scan floorplan pdn gpl place place-report cts grt grt-shift route eco eco-vt eco-skew eco-setup eco-hold eco-mux final signoff bench ci ci-flow synth-timing clean \
 	checks check-scan check-reset check-switch check-mux-pulse check-clock check-slvt
 
 all: place
@@ -222,18 +222,56 @@ eco-hold: $(PRE_HOLD_STAGE)
 		for run in func_a:FF func_b:FF shift:FF func_a:TT func_a:SS; do \
 		mode=$${run%:*}; corner=$${run#*:}; $(HOLD_REPORT) || exit 1; done'
 
-# The final stage takes the hold ECO's database with ECO_HOLD=1, or the one
+# The stage before the mux trim: the hold ECO's with ECO_HOLD=1, or the one
+# before it (above).
+ifeq ($(ECO_HOLD),1)
+PRE_MUX_STAGE = eco-hold
+PRE_MUX_SOURCE = $(HOLD_DIR)/8_eco.odb
+PRE_MUX_SPEF = $(HOLD_DIR)/reports/8_eco.spef
+else
+PRE_MUX_STAGE = $(PRE_HOLD_STAGE)
+PRE_MUX_SOURCE = $(PRE_HOLD_SOURCE)
+PRE_MUX_SPEF = $(PRE_HOLD_SPEF)
+endif
+
+# The mux trim (flow/eco_mux.tcl) times PLL A's phases at the core clock
+# mux's output at SS, TT and FF, each corner in a session of its own, for
+# every set of sizes and threshold voltages of the cells on that path. Where
+# both phases have 0.2 ps over 444 ps at every corner it passes the database
+# on unchanged; otherwise it swaps in the set with the largest least margin
+# and routes what moved with the ECO stage's route loop in the folder
+# eco_mux/. The routed result's phases are then read at each corner, setup
+# at SS and hold at FF in each mode and at TT in func_a; the stage fails on
+# a phase under 444 ps or a miss. ECO_MUX=1 is the setting from R19b on;
+# ECO_MUX=0 builds R19b.
+ECO_MUX ?= 1
+MUX_DIR = $(FLOW_DIR)/eco_mux
+MUX_RUN = ECO_MUX_SOURCE=$(PRE_MUX_SOURCE) ECO_MUX_SPEF=$(PRE_MUX_SPEF) $(RUN_OPENROAD) flow/eco_mux.tcl
+eco-mux: $(PRE_MUX_STAGE)
+	$(STAGE) eco_mux --inputs flow/eco_mux.tcl flow/eco_common.tcl flow/eco_route.tcl flow/setup.tcl flow/config.mk \
+		$(SDC_FILES) $(PRE_MUX_SOURCE) $(PRE_MUX_SPEF) \
+		--outputs $(MUX_DIR)/8_eco.odb $(MUX_DIR)/reports/8_eco.spef \
+		$(COMMON_SETTINGS) \
+		-- sh -c 'pids=; for corner in SS TT FF; do THREADS=2 ECO_MUX_STEP=measure FLOW_CORNER=$$corner $(MUX_RUN) & pids="$$pids $$!"; done; \
+		for pid in $$pids; do wait $$pid || exit 1; done; \
+		ECO_MUX_STEP=apply $(MUX_RUN) && \
+		{ test -f $(MUX_DIR)/8_eco.odb || FLOW_DIR=$(MUX_DIR) $(RUN_OPENROAD) flow/eco_route.tcl; } && \
+		for corner in SS TT FF; do ECO_MUX_STEP=report FLOW_CORNER=$$corner $(MUX_RUN) || exit 1; done && \
+		for run in func_a:SS func_b:SS shift:SS func_a:FF func_b:FF shift:FF func_a:TT; do \
+		ECO_MUX_STEP=timing ECO_MUX_MODE=$${run%:*} FLOW_CORNER=$${run#*:} $(MUX_RUN) || exit 1; done'
+
+# The final stage takes the mux trim's database with ECO_MUX=1, or the one
 # before it (above); ECO=0 takes the routed database as it is.
 ECO ?= 1
 ifeq ($(ECO),0)
 FINAL_STAGE = route
 FINAL_SOURCE = $(FLOW_DIR)/7_route.odb
-else ifeq ($(ECO_HOLD),1)
-FINAL_STAGE = eco-hold
-FINAL_SOURCE = $(HOLD_DIR)/8_eco.odb
+else ifeq ($(ECO_MUX),1)
+FINAL_STAGE = eco-mux
+FINAL_SOURCE = $(MUX_DIR)/8_eco.odb
 else
-FINAL_STAGE = $(PRE_HOLD_STAGE)
-FINAL_SOURCE = $(PRE_HOLD_SOURCE)
+FINAL_STAGE = $(PRE_MUX_STAGE)
+FINAL_SOURCE = $(PRE_MUX_SOURCE)
 endif
 
 final: $(FINAL_STAGE)
