@@ -24,7 +24,8 @@ Root cells
      - Pins
    * - ``u_side_a.u_gate.u_icg``, ``u_side_b.u_gate.u_icg``
      - ``ICGx6p67DC_ASAP7_75t_SL``
-     - set by the tree stage's swap table
+     - set by the tree stage's swap table; the mux trim stage (below) may
+       give side A another size or threshold voltage
    * - ``u_root.u_join``
      - ``NOR3x1_ASAP7_75t_SL``
      - ``gated_b`` on A, ``gated_scan`` on B, ``gated_a`` on C
@@ -175,6 +176,49 @@ Every switch finished within the 12.8 ns of eight PLL B cycles. These figures
 are estimates: the database was edited, not rebuilt, so the new cells sit
 within 2 um of the old OR3 and keep its routed wires, and the net
 between the root cells takes 0.15 fF instead of an extracted value.
+
+Trim on each layout
+-------------------
+
+The balance moves with every rebuilt layout: R19b's final database, a new
+placement and tree of the RTL of 0708ef5 with the cells above, simulated a
+high phase of 443.9 ps at TT in ``make check-switch`` (444.0 / 444.3 ps at
+SS / FF). From R19c on, the mux trim stage (``flow/eco_mux.tcl``, ``make
+eco-mux``, between the hold ECO and the final stage) times the path from
+the ``clk_pll_a`` pin to the mux output on the routed and extracted database
+at SS, TT and FF, each corner in a session of its own with ``pll_a`` as the
+only clock, for 1,944 sets of masters: the port buffer in six sizes from
+``BUFx8`` to ``BUFx24``, the side A gate as ``ICGx4DC``, ``ICGx5p33DC``,
+``ICGx6p67DC`` or ``ICGx8DC``, and the two root cells in their own sizes,
+each in three threshold voltages. On R19b's final database these timings
+gave 444.03 / 443.89 / 444.34 ps for the cells in place, the simulated
+phases to 0.1 ps. Where a phase has less than 0.2 ps over 444 ps, the stage
+takes the set with the largest least margin among those that move the
+mux output's rising arrival by at most 4 ps, legalises the cells that
+changed size and routes their nets again.
+
+.. list-table:: R19c, on R19b's hold ECO database (``make eco-mux`` at 5405a54)
+   :header-rows: 1
+
+   * - Set (port buffer, side A gate, NOR3, NOR2)
+     - high phase SS / TT / FF (ps)
+     - rising arrival moved (ps)
+   * - ``BUFx12f`` SL, ``ICGx6p67DC`` SL, ``NOR3x1`` SL, ``NOR2x2`` SL (R19b)
+     - 444.03 / 443.89 / 444.34
+     - 0
+   * - ``BUFx10`` SL, ``ICGx4DC`` L, ``NOR3x1`` SL, ``NOR2x2`` SL (chosen)
+     - 444.62 / 444.11 / 444.23
+     - up to 3.33
+   * - the same set, routed and extracted again
+     - 444.66 / 444.19 / 444.30
+     - 3.87 / 2.59 / 1.80
+
+No set of the 1,944 within 4 ps had more than 0.11 ps of least margin
+before the route, and none at all more than 0.20 ps: the high phase at TT
+is the shortest in every set, and the search gains little on it. The
+margin at TT, 0.19 ps on the routed R19c database, stays the thinnest
+figure of the switch check. Raising it further needs another root, which
+is a change of the RTL.
 
 Pulse width
 -----------
