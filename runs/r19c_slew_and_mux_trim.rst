@@ -1,0 +1,144 @@
+R19b and R19c: slew by threshold voltage, and the mux phase trim
+================================================================
+
+R19b and R19c lay out the same RTL as R19 (0708ef5, with the repairs of
+798ec0e and da59de0) from R19's routed database (``7_route.odb``, built at
+a846bbb and unchanged since). They differ from R19 only in the stages after
+detailed routing:
+
+- R19b: the ECO stage again with the slew step of 95b7817, which takes a
+  faster threshold voltage for a driver that has no larger size, then the
+  Vt swap, skew ECO, hold ECO and final stages (``THREADS=10 make final`` at
+  6edb41c, in ``build/flow``).
+- R19c: R19b's hold ECO database with the mux trim stage of 5405a54
+  (``flow/eco_mux.tcl``), then the final stage (``THREADS=6 make final`` in
+  a second checkout at 5405a54 whose ``build/flow`` is a copy of R19b's
+  folder, so that every stage before the trim was up to date by content and
+  only ``eco_mux`` and ``final`` ran).
+
+Why
+~~~
+
+R19's final database had two pins over the 320 ps slew limit at SS, on one
+net: ``_118691_/Y`` (``AOI22x1_ASAP7_75t_L``, 333.1 ps) and the input of the
+repeater ``wire37844`` (344.5 ps) that it drives over 56 um (24.8 fF of
+wire). The flow's extraction gives the same figures as sign-off's on that
+database. ``AOI22x1`` is the largest size of that cell.
+
+R19b's own ``make check-switch`` then failed at TT: PLL A's high phase at
+the core clock mux's output was 443.9 ps in every one of the nine runs
+(limit 444 ps; 444.0 ps at SS and 444.3 ps at FF). The balance of the mux
+path is set by the sizes and threshold voltages of its four cells and by
+their wires, and R19 is a new placement and tree
+(``doc/clock_mux_phase.rst``, Trim on each layout).
+
+R19b
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R19b
+     - R19
+   * - ECO
+     - setup -44.69 ps before any edit, as R19; clock ECO as R19 (7
+       registers on leaves of their own); slew step: 13 drivers sized up,
+       among them ``_118691_`` from ``AOI22x1_ASAP7_75t_L`` to
+       ``AOI22x1_ASAP7_75t_SL`` (``Slew round 1``), 0 pins over 320 ps and
+       4 over 288 ps before the route; after its route setup -24.74 ps,
+       hold +8.53 ps; 2,873 s
+     - the same setup; the slew step left the two pins over 320 ps
+   * - Vt swap
+     - 20 swaps (7 R to L, 13 L to SL); setup +0.54 ps at SS, hold +8.53 ps
+       at FF; 215 s
+     - the same figures
+   * - Skew ECO
+     - sinks from 331.5 to 406.0 ps, spread 74.6 ps, nothing to move; 205 s
+     - the same
+   * - Hold ECO
+     - no endpoint under 5 ps; routed reports: hold +8.72 ps at FF in
+       ``func_a`` and ``func_b``, +9.61 ps in ``shift``, +19.36 ps at TT,
+       setup +0.54 ps at SS (member 7's ``out_data[5]`` from
+       ``fill_below``); 918 s
+     - the same
+   * - Final
+     - 108,134 logic cells; 158 s
+     - 108,134
+
+On R19b's ECO database the net of ``_118691_`` reads 286.3 ps at the driver
+and 299.8 ps at ``wire37844/A`` (rising, SS, the flow's extraction), against
+333.1 and 344.5 ps on R19.
+
+Own checks on R19b's final database (``THREADS=3 make -k -j 2 checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R19b
+   * - ``check-scan``
+     - PASS: 16 chains of 1,644 or 1,645 flops, 26,316 scan flops, 1,773
+       shift cycles
+   * - ``check-reset``
+     - PASS, 108,150 instances
+   * - ``check-switch``
+     - FAIL at TT: high phase 443.9 ps in all nine runs (SS 444.0 ps, FF
+       444.3 ps; switches within 6.69 ns)
+   * - ``check-mux-pulse``
+     - PASS in ``func_a``, ``func_b`` and ``shift`` at SS, TT and FF
+   * - ``check-clock``
+     - FAIL on insertion alone: 386.7 / 307.8 / 267.1 ps at SS / TT / FF in
+       ``func_a``, skew 71.0 / 65.2 / 65.7 ps (``func_b`` 384.8 ps, 71.0 ps)
+   * - ``check-slvt``
+     - PASS, 2.86%
+   * - ``check-floorplan``
+     - PASS, 16 of 16
+
+R19c: the mux trim
+~~~~~~~~~~~~~~~~~~
+
+The trim stage timed the path from ``clk_pll_a`` to the mux output for
+1,944 sets of masters at SS, TT and FF, each in a session of its own, on
+R19b's hold ECO database. The cells in place read 444.03 / 443.89 / 444.34
+ps, the simulated phases. It chose the set with the largest least margin
+within 4 ps of rising arrival::
+
+    Mux trim: now BUFx12f_ASAP7_75t_SL + ICGx6p67DC_ASAP7_75t_SL + NOR3x1_ASAP7_75t_SL + NOR2x2_ASAP7_75t_SL,
+      SS high 444.03 ps, TT high 443.89 ps, FF high 444.34 ps, least margin -0.11 ps
+    Mux trim: chosen BUFx10_ASAP7_75t_SL + ICGx4DC_ASAP7_75t_L + NOR3x1_ASAP7_75t_SL + NOR2x2_ASAP7_75t_SL,
+      SS high 444.62 ps, TT high 444.11 ps, FF high 444.23 ps, least margin 0.11 ps,
+      rising arrival moved by up to 3.33 ps
+    Mux trim: 5 nets changed, 5 of them with their wires taken out
+    ECO route: clean after 1 attempts, 38 min
+
+Its routed reports, each in a session of its own:
+
+.. code-block:: text
+
+   Mux trim routed, SS: high 444.66 ps, low 444.23 ps, rising arrival 93.49 ps
+   Mux trim routed, TT: high 444.19 ps, low 444.70 ps, rising arrival 67.20 ps
+   Mux trim routed, FF: high 444.30 ps, low 444.59 ps, rising arrival 52.35 ps
+   func_a at SS: worst setup 0.54 ps at u_egress.g_member[7].u_member.u_read.out_data[5]
+   func_b at SS: worst setup 254.82 ps
+   shift at SS: worst setup 474.68 ps
+   func_a at FF: worst hold 8.72 ps at u_egress.u_aligner.g_lane[2].accepted_last[0]
+   func_b at FF: worst hold 8.72 ps at u_egress.u_aligner.g_lane[2].accepted_last[0]
+   shift at FF: worst hold 9.60 ps at u_clock_control.u_core_mux.u_side_a.u_meta/RESETN
+   func_a at TT: worst hold 19.07 ps at u_clock_control.u_core_mux.u_side_a.u_meta/RESETN
+
+The port buffer and the side A gate moved the mux output's rising arrival,
+and with it every core sink, by +3.87 / +2.59 / +1.80 ps at SS / TT / FF.
+No set of the 1,944 had more than 0.20 ps of least margin, and TT is the
+shortest phase in every set, so the margin at TT stays thin (0.19 ps
+routed).
+
+Not run
+~~~~~~~
+
+No whole sign-off run, own check or hand-off view on R19c yet: see below.
+
+.. image:: ../doc/images/r19c_final.png
+
+*R19c's final database, drawn by ``scripts/layout_picture.tcl``. At this
+scale it looks as R19's.*
