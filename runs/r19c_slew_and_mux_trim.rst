@@ -70,6 +70,17 @@ On R19b's ECO database the net of ``_118691_`` reads 286.3 ps at the driver
 and 299.8 ps at ``wire37844/A`` (rising, SS, the flow's extraction), against
 333.1 and 344.5 ps on R19.
 
+A whole sign-off run on R19b's final database (``signoff run
+signoff/nilgiri_xc.toml -j 8 --record --out build/signoff_r19b`` at
+1c86485) passed 21 checks (``lock``, ``size``, ``structure``, ``design``,
+``equiv``, ``grid``, ``rtl``, ``bench``, ``coverage``, ``placement``,
+``lvs``, ``macros``, ``crossings``, ``gatesim``, ``drc``, ``mutants``,
+``power``, ``parasitics``, ``electrical``, ``slack``, ``corners``) and was
+stopped after 7,041 s, before ``ir``, ``clocks`` and ``routing``, once R19c
+had replaced R19b; it gave no verdict. Its ``electrical`` check found no pin
+over the slew limit in any mode or corner; the worst slew in ``func_a`` at
+SS was 303.2 ps at ``_101230_/A1``.
+
 Own checks on R19b's final database (``THREADS=3 make -k -j 2 checks``):
 
 .. list-table::

@@ -17,103 +17,72 @@ at 1.125 GHz (SS, 0.63 V, 100 C), in modes `func_a`, `func_b` and `shift`.
 `scripts/layout_picture.tcl` from its `final.odb`: macro rows on the north
 and south edges, receive port on the west, transmit port on the east.*
 
-**Status: the RTL changed after R17, and the new RTL's layout, R19, has a
-final database but no whole sign-off run; not signed off.** Commits 798ec0e
-and 0708ef5 mend five group-edit bugs in the RTL (readiness at low fill and
-with many overhead blocks queued, edit events at a hunt's flush, orders
-while members pulled in different cycles straddle an overhead block,
-readiness with ten or more overhead blocks queued), and da59de0 bounds the
-transmit port's reset synchronizer. R19 (`runs/r19_pulls_and_deep_queues.rst`)
-lays out the RTL of 0708ef5 from synthesis: 82,706 cells, global route with
-no overflow, detailed route with no violations (1,832,254 um), then the ECO
-stage (whose clock ECO gives seven registers that launched setup misses from
-behind balance buffers leaves of their own), the Vt swap, skew ECO and hold
-ECO stages and the final stage at a846bbb, with `ECO_SETUP=0`. The flow's
-own reports read setup +0.54 ps at SS in `func_a` and hold +8.72 ps at FF.
-Two pins stay over the 320 ps slew limit at SS after the ECO route; from
-95b7817 on, the ECO stage's slew step also tries a faster threshold voltage
-for such drivers, which has not run yet, so `make final` at the current
-commit builds the ECO stage and the stages after it again.
-`make check-slvt` and `make check-floorplan` pass on R19, and `make
-check-clock` fails on insertion alone (386.7 ps at SS, skew 71.0 ps).
-A sign-off run of the timing group alone, cut short by the end of the
-session before `func_b` at TT, read setup +0.5 ps at SS in `func_a` and
-hold +8.7 ps at FF in the scenarios it finished, with the two slew pins
-over. No whole sign-off run, the other own checks, the hand-off views and
-the port latency have run on R19. R18c, the layout
-of 798ec0e's RTL alone (`runs/r18_group_edits.rst`), was routed but missed
-setup at SS. `make final` builds the new RTL, so every figure below from
-R17 and earlier belongs to the frozen RTL at the commits named. R15 is the last
-release and R17 the last whole sign-off run, both on the frozen RTL. Before the RTL change: R15
-(`runs/r15_skew_eco.rst`) is R14's routed layout with the skew ECO of
-`flow/eco_skew.tcl`, which gave the farthest loads of member 3's clock root a
-root of their own. R14 in turn is R09's routed layout with the ECO stage's
-repairs, the clock ECO of `flow/eco_clock.tcl` and the Vt swap stage of
-`flow/eco_vt.tcl` (`runs/r14_vt_swap.rst`). R15's whole sign-off run,
-`signoff run signoff/nilgiri_xc.toml -D flow=build/flow_r15 -j 6 --record`,
-gave SIGNOFF PASS with 28 checks passing in `func_a`, `func_b` and `shift`,
-and wrote its figures to `runs/signoff.csv`. The release run on the same
-database, `signoff run ... --release` at commit 2524eb4
-(`runs/r15_release.rst`), gave SIGNOFF PASS with 29 checks, the `record`
-check among them. R14's release run at 8fa6acd and R11's at e77e72e passed
-too (`runs/r14_release.rst`, `runs/r11_release.rst`). The release commit is
-2524eb4, where `ECO_CLOCK=1`, `ECO_VT=1` and `ECO_SKEW=1` are the defaults.
+**Status: R19c, the layout of the current RTL, has a final database and a
+whole sign-off run in progress; not signed off.** Commits 798ec0e and
+0708ef5 mend five group-edit bugs in the RTL (readiness at low fill and with
+many overhead blocks queued, edit events at a hunt's flush, orders while
+members pulled in different cycles straddle an overhead block, readiness
+with ten or more overhead blocks queued), and da59de0 bounds the transmit
+port's reset synchronizer. R19c lays them out (`runs/r19_pulls_and_deep_queues.rst`
+to the route, `runs/r19c_slew_and_mux_trim.rst` after it):
 
-The block is not signed off, because `make check-clock` fails and so
-`make checks` fails. Two items stay open, both in `signoff/pending`:
+- R19 (0708ef5 to a846bbb): synthesis to 82,706 cells, global route with no
+  overflow, detailed route with no violations (1,832,254 um).
+- R19b (6edb41c): the ECO stage again, whose slew step from 95b7817 takes a
+  faster threshold voltage for a driver that has no larger size; that took
+  R19's two pins over the 320 ps slew limit at SS (333.1 and 344.5 ps) to
+  286.3 and 299.8 ps. Then the Vt swap, skew ECO and hold ECO stages
+  (setup +0.54 ps at SS in `func_a`, hold +8.72 ps at FF).
+- R19c (5405a54): the mux trim stage (`flow/eco_mux.tcl`, `make eco-mux`),
+  because R19b's `make check-switch` read a high phase of 443.9 ps at TT
+  against 444 ps. It swapped the PLL A port buffer to `BUFx10_ASAP7_75t_SL`
+  and the side A clock gate to `ICGx4DC_ASAP7_75t_L`: the routed phases are
+  444.66 / 444.19 / 444.30 ps at SS / TT / FF, and setup (+0.54 ps) and hold
+  (+8.72 ps) did not move.
 
-- **Core clock tree insertion (own target).** R15's insertion is 382.8 ps
-  at SS in `func_a` (378.5 ps in `func_b`) against 350 ps, at member 4's
-  write register `word_blocks[73]`. TT and FF meet the limit (301.4 and
-  260.2 ps). The skew is within 80 ps in both modes at every corner (70.7 /
-  55.7 / 57.7 ps at SS / TT / FF). The farthest sinks lie about 450 um of
-  wire from the PLL pins, which puts the insertion floor near 340 ps at SS.
-  Six different attempts on the tree and its wires missed, and they are
-  listed in the pending row.
+`signoff run signoff/nilgiri_xc.toml -D flow=build/flow_r19c -j 7 --record`
+started on R19c at 5405a54 and had not finished at this commit. R19b's whole
+run passed 21 checks, `electrical`, `slack` and `corners` among them, before
+it was stopped for R19c.
+
+Open items, in `signoff/pending`:
+
+- **Core clock tree insertion (own target).** `make check-clock` fails on
+  insertion alone: 386.7 ps at SS in `func_a` on R19b (skew 71.0 ps), against
+  350 ps. The farthest sinks lie about 450 um of wire from the PLL pins,
+  which puts the floor near 340 ps at SS; the attempts are listed in the
+  pending row.
 - **Pulse width at the mux's clock gates (tool item).** Sign-off's timer
-  checks no pulse width at a clock gate's clock pin. `make check-mux-pulse`
-  stands in and passes on R11, R14 and R15.
+  checks no pulse width at a clock gate's clock pin (seen again on
+  2026-12-27 with signoff 1.6d). `make check-mux-pulse` stands in.
 
-R15's hold margin is thin: +1.0 ps in `shift` at FF, on the scan hop from
-member 3's `word_blocks[161]` to `word_blocks[146]`, whose launch moved to
-the skew ECO's new root.
+Known limits of the RTL, stated in the interface specification (Group
+alignment): a member whose queue holds more than nine overhead blocks, or
+more than 63 blocks between two of them, can hold an allowed idle further
+than eleven blocks ahead that it does not report until the idle comes within
+reach; an exact report at every depth needs a mark for every queue place of
+every member, some 15,000 to 25,000 cells by our estimate, against 17,294
+left under the 100,000-cell ceiling. A deletion can stay unmade past an
+overhead block at full input and pull rates, and a group inserts only while
+every member holds at least eight blocks.
 
-At a release the mutant check counts the main bench alone, so member 3's
-clock gate test enable stuck at 1, which only the pair bench catches, is a
-survivor in the release runs (28 of 30 against a bar of 26). No port shows
-that mutant: a disabled member is held in reset, so its running clock
-changes nothing at the pins, and the design check refuses a main bench that
-binds a probe inside the design (`bench/inside`). It therefore stays a
-survivor at a release, within the bar.
+Thin margins on R19c: setup +0.54 ps at SS (member 7's `out_data[5]` from
+`fill_below`, the flow's report) and PLL A's high phase at TT, 0.19 ps over
+444 ps.
 
-**Rebuild.** `make` from a clean checkout does not rebuild R15 exactly. The
-place stage's last step, `optimize_mirroring`, gave a few flops another
-orientation from run to run, so R14's placement, and with it R15, cannot be
-built again. The place stage now leaves that step out and repeats by
-SHA-256 at 1, 4 and 8 threads and from a clean clone at another path
-(`runs/r16_repeatable_place.rst`). R16 is the whole flow built again from
-it; its tree meets skew without the skew ECO (76.6 / 64.6 / 58.3 ps at SS /
-TT / FF), but sign-off's timing missed hold at 38 receive inputs by up to
-6.6 ps at FF, which the flow's two-scene ECO sessions did not see.
+Earlier layouts, on the RTL frozen at a5f54bb: R15 (`runs/r15_skew_eco.rst`)
+is the last release, with SIGNOFF PASS in its whole run and its release run
+at 2524eb4 (`runs/r15_release.rst`); R17 (`runs/r17_hold_eco.rst`) is the
+last whole sign-off run of that RTL, SIGNOFF PASS at ac97a2d. The hand-off
+views and the integration notes are R15's.
 
-R17 (`runs/r17_hold_eco.rst`) is what `make final` built from the frozen RTL
-(commits up to 08e67cd):
-
-- The hold ECO stage (`flow/eco_hold.tcl`, `ECO_HOLD=1`) times the routed
-  database as sign-off does, at FF alone with the wires read before the
-  SDC, repairs hold to 5 ps (211 buffers on receive inputs) and routes the
-  changed nets.
-- Its whole sign-off run, `signoff run signoff/nilgiri_xc.toml -D
-  flow=build/flow_r17 -j 8 --record` at ac97a2d, gave SIGNOFF PASS with 28
-  checks in `func_a`, `func_b` and `shift`, and wrote `runs/signoff.csv`:
-  setup +4.8 ps, hold +5.1 ps at worst (`func_b`, FF) and +5.4 ps in
-  `shift`, clock pin slew 54.4 ps, IR 2.31%, 180.5 mW, mutants 29 of 30.
-- Two builds in a clean clone from R16's stages (at ac97a2d, and at
-  9bcbf29 from the ECO stage on) give the same logs and extracted
-  parasitics as R17 and a GDS equal in geometry; their databases differ
-  from R17's in about 300 bytes of internal ordering.
-- `make check-clock` fails on R17 as on R15 (insertion 384.3 ps at SS).
-  R17 has had no release run yet, so R15 stays the release.
+**Rebuild.** Every stage reruns only when the content of its inputs
+changes. R19c's stages were built at a846bbb (to the route), 6edb41c (ECO to
+hold ECO) and 5405a54 (mux trim and final), and none of their inputs changed
+after, so `make final` at this commit reaches R19c's stages; the place stage
+repeats by SHA-256 (`runs/r16_repeatable_place.rst`). The setup ECO stage
+(`flow/eco_setup.tcl`, `ECO_SETUP=1`), which lost setup once routed on R18c
+and R19, stays in the tree outside the default build and CI.
 
 ## Targets and results
 
