@@ -244,3 +244,22 @@ area is the standard-cell area with taps after the stage.
      - 0; detailed route 0 violations after 15 iterations
      - not run
      - 44,973 um2 with the RAMs (global route)
+   * - R19b ECO stage with the slew step by threshold voltage (``runs/r19c_slew_and_mux_trim.rst``)
+     - 6edb41c, on R19's routed database
+     - final database; whole sign-off run stopped after 21 checks passed
+       (``electrical``, ``slack`` and ``corners`` among them)
+     - +0.54 ps (SS, ``func_a``, hold ECO stage's routed report)
+     - 0.00 ps (the same report)
+     - +8.72 ps (FF, ``func_a`` and ``func_b``), +9.61 ps (FF, ``shift``)
+     - 0; ECO route clean in one attempt
+     - ``drc`` passed (sign-off)
+     - 44,973 um2 with the RAMs (global route)
+   * - R19c mux phase trim (``runs/r19c_slew_and_mux_trim.rst``)
+     - 5405a54, on R19b's hold ECO database
+     - final database; whole sign-off run in progress
+     - +0.54 ps (SS, ``func_a``, mux trim stage's routed report)
+     - 0.00 ps (the same report)
+     - +8.72 ps (FF, ``func_a`` and ``func_b``), +9.60 ps (FF, ``shift``)
+     - 0; ECO route of 5 nets clean in one attempt
+     - not run yet
+     - 44,973 um2 with the RAMs (global route)
