@@ -144,10 +144,36 @@ No set of the 1,944 had more than 0.20 ps of least margin, and TT is the
 shortest phase in every set, so the margin at TT stays thin (0.19 ps
 routed).
 
-Not run
-~~~~~~~
+Own checks on R19c
+~~~~~~~~~~~~~~~~~~
 
-No whole sign-off run, own check or hand-off view on R19c yet: see below.
+``THREADS=2 make -k -j 2 checks`` in the second checkout, on R19c's final
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R19c
+   * - ``check-scan``
+     - PASS: 16 chains, 26,316 scan flops, longest 1,645, 1,773 shift cycles
+   * - ``check-reset``
+     - PASS, 108,150 instances
+   * - ``check-switch``
+     - PASS: shortest phase 444.2 / 444.2 / 444.3 ps at SS / TT / FF in
+       nine PLL B offsets each, switches within 6.69 / 6.66 / 6.65 ns
+   * - ``check-mux-pulse``
+     - PASS in ``func_a``, ``func_b`` and ``shift`` at SS, TT and FF; least
+       margin 358.8 ps (side A gate's low pulse in ``func_a`` at SS, against
+       the ``ICGx4DC`` arc of 78.4 ps)
+   * - ``check-clock``
+     - FAIL on insertion alone: 390.6 / 310.4 / 268.9 ps at SS / TT / FF in
+       ``func_a`` (``func_b`` 384.8 / 306.0 / 265.5 ps), skew 71.0 / 65.2 /
+       65.7 ps in both modes; the trim added 3.9 ps at SS
+   * - ``check-slvt``
+     - PASS, 2.86% of the logic cells
+   * - ``check-floorplan``
+     - PASS, 16 of 16 (starting utilization 46.38%, placed 49.98%)
 
 .. image:: ../doc/images/r19c_final.png
 
