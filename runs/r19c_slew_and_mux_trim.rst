@@ -175,6 +175,34 @@ database:
    * - ``check-floorplan``
      - PASS, 16 of 16 (starting utilization 46.38%, placed 49.98%)
 
+Hand-off views and port latency on R19c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``THREADS=3 make -k -j 3 handoff``, then ``make check-views port-latency
+RUN=R19c``, in the second checkout:
+
+- ``make handoff`` wrote the GDS, netlist, abstract LEF, the SPEF of each
+  corner, the SDC of each mode and the Liberty models of ``func_a`` and
+  ``func_b`` at SS, TT and FF, each corner's model in a session of its own.
+- ``check-views``: PASS, 6 views in ``func_a`` and ``func_b``, every pin of
+  every group timed at all three corners. In ``func_a`` at SS, with the
+  wrapper's clocks ideal at the PLL pins, the worst setup / hold slack of
+  each group reads, in ps: receive 515.8 / -268.2, pull 405.2 / -194.7,
+  link 383.0 / 166.8, transmit -285.6 / 432.2, ring_in 1868.3 / -130.0,
+  ring_link 3321.3 / 264.6, ring_out 1338.2 / 359.5. As on R15 these count
+  the block's insertion against ideal neighbours; the integration notes
+  add the reference arrival back.
+- ``port-latency``: every port register lies within the tolerance of its
+  clock's mean in all 12 mode, clock and corner cases. The furthest core
+  port register is -30.8 / -19.8 / -13.5 ps from the clock mean at SS / TT
+  / FF in ``func_a`` (tolerance 44.4 ps), the furthest ring port register
+  +43.7 / +36.4 / +32.7 ps (tolerance 200 ps); the core clock mean is
+  339.9 ps at SS and 265.3 ps at TT.
+
+The integration notes and ``doc/port_latency.rst`` stay those of R15, the
+release; the page that ``make port-latency RUN=R19c`` writes was not
+committed.
+
 .. image:: ../doc/images/r19c_final.png
 
 *R19c's final database, drawn by ``scripts/layout_picture.tcl``. At this
