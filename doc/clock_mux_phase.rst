@@ -229,9 +229,11 @@ Only the clock gates and the flops of the PLL sides carry
 What was run
 ------------
 
-The search and the edited database's timing are OpenSTA runs outside the
-flow. Synthesis, the tree stage and routing were not run with the new root.
-The RTL testbench passed ``signoff run --only design,bench`` (14 and 18
-items) on commit bad346e, whose root differs from the final one only in the
-NOR3's size and threshold voltage. The switch check was not run on a rebuilt
-database.
+The first search and the edited database's timing (Search, Clock switch on
+the edited database) are OpenSTA runs outside the flow, on R07's database
+edited to the new root. The layouts built since with this root were checked
+by ``make check-switch`` on their final netlist and routed SDF: R15 read
+444.3 / 444.1 / 444.3 ps at SS / TT / FF, R19b 444.0 / 443.9 / 444.3 ps,
+and R19c, after the mux trim stage, 444.2 / 444.2 / 444.3 ps
+(``runs/r19c_slew_and_mux_trim.rst``). The trim stage's own timing (Trim
+on each layout) runs in the flow, in ``make eco-mux``.
