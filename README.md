@@ -43,13 +43,17 @@ to the route, `runs/r19c_slew_and_mux_trim.rst` after it):
 `signoff run signoff/nilgiri_xc.toml -D flow=build/flow_r19c -j 7 --record`
 started on R19c at 5405a54 and had not finished at this commit. R19b's whole
 run passed 21 checks, `electrical`, `slack` and `corners` among them, before
-it was stopped for R19c.
+it was stopped for R19c. On R19c, `make check-scan`, `check-reset`,
+`check-switch` (444.2 / 444.2 / 444.3 ps at SS / TT / FF), `check-mux-pulse`,
+`check-slvt` and `check-floorplan` pass, `make check-views` passes on its
+hand-off views, and its port registers lie within tolerance in all 12
+cases; `make check-clock` fails on insertion alone.
 
 Open items, in `signoff/pending`:
 
 - **Core clock tree insertion (own target).** `make check-clock` fails on
-  insertion alone: 386.7 ps at SS in `func_a` on R19b (skew 71.0 ps), against
-  350 ps. The farthest sinks lie about 450 um of wire from the PLL pins,
+  insertion alone: 390.6 ps at SS in `func_a` on R19c (skew 71.0 ps), against
+  350 ps; the mux trim added 3.9 ps. The farthest sinks lie about 450 um of wire from the PLL pins,
   which puts the floor near 340 ps at SS; the attempts are listed in the
   pending row.
 - **Pulse width at the mux's clock gates (tool item).** Sign-off's timer
