@@ -103,15 +103,15 @@ and R19, stays in the tree outside the default build and CI.
 | Setup, SS, `func_b` | 0 | +274.3 ps at sign-off | R15 whole sign-off run |
 | Setup, SS, `shift` | 0 | +474.2 ps at sign-off | R15 whole sign-off run |
 | Hold | 0 | R17 (whole run): met in every mode at SS, TT and FF, `func_a` +15.0 / +7.3 / +5.6 ps, `func_b` +16.3 / +7.9 / +5.1 ps, `shift` +15.6 / +8.0 / +5.4 ps (R16: -6.6 ps at FF at 38 receive inputs); R15: met in every mode at SS, TT and FF: `func_a` +30.1 / +19.5 / +3.6 ps, `func_b` +30.0 / +19.5 / +3.6 ps, `shift` +21.7 / +15.9 / +1.0 ps at SS / TT / FF (R14: +7.0 ps at FF; R09: -11.7 ps in `shift`) | R17 whole sign-off run, ac97a2d; R15 whole sign-off run |
-| Core skew, insertion | 80 ps, 350 ps | R17: skew 76.6 / 64.6 / 58.3 ps, insertion 384.3 / 302.2 / 258.9 ps at SS / TT / FF in `func_a` (`func_b` 76.7 / 64.7 / 58.3 ps and 380.1 / 298.2 / 254.9 ps), insertion open at SS (`make check-clock`, `runs/r17_hold_eco.rst`); release R15: skew 70.7 / 55.7 / 57.7 ps at SS / TT / FF in `func_a` (`func_b` 70.7 / 56.0 / 58.3 ps), met; insertion 382.8 / 301.4 / 260.2 ps (`func_b` 378.5 / 297.7 / 256.7 ps), open at SS; routed and extracted (R14: 92.0 ps, 404.1 ps at SS; R11: 108.0 ps, 420.1 ps; R06: 144.9 ps, 457.0 ps) | R15, `make check-clock ECO_SKEW=1` (`runs/r15_skew_eco.rst`) |
-| SLVT share | at most 25% of cells | 2.47% of the logic cells in the final database | R15, `make check-slvt` |
-| Outline | rectangle 1:1.4, 46% at start, die at most 93,950 um2 | fixed at die 259.092 x 362.610 um (93,949 um2), core 253.692 x 355.050 um (90,073 um2), 1:1.3995, 46.02% on the frozen netlist | R06 |
+| Core skew, insertion | 80 ps, 350 ps | R19c: skew 71.0 / 65.2 / 65.7 ps at SS / TT / FF in `func_a` and `func_b`, met; insertion 390.6 / 310.4 / 268.9 ps in `func_a` (`func_b` 384.8 / 306.0 / 265.5 ps), open at SS; routed and extracted, RAM clock pins counted (R17: 76.6 ps, 384.3 ps at SS; R15: 70.7 ps, 382.8 ps; R06: 144.9 ps, 457.0 ps) | R19c, `make check-clock` (`runs/r19c_slew_and_mux_trim.rst`) |
+| SLVT share | at most 25% of cells | R19c: 2.86% of the logic cells in the final database (R15: 2.47%) | R19c, `make check-slvt` |
+| Outline | rectangle 1:1.4, 46% at start, die at most 93,950 um2 | fixed at die 259.092 x 362.610 um (93,949 um2), core 253.692 x 355.050 um (90,073 um2), 1:1.3995; 46.38% at start on the current netlist (46.02% on the frozen one) | R06; R19c, `make check-floorplan` |
 | Signal layers | M1 to M7 | routing layers M2 to M7 set in the database | R03 |
 | Static IR | 3% per rail | 2.27% (15.9 mV), signoff `ir`, static, supplies at the M9 pins | R15 whole sign-off run |
-| Scan | 16 chains | 26,028 scan flops in 16 chains of 1,626 or 1,627 with 9 lock-up latches, shifted through all 16 on the final netlist in 1,755 cycles at 10 ns | R15, 4e3ba26, `make check-scan` |
+| Scan | 16 chains | R19c: 26,316 scan flops in 16 chains of 1,644 or 1,645 with 9 lock-up latches, shifted through all 16 on the final netlist in 1,773 cycles at 10 ns (R15: 26,028 flops) | R19c, `make check-scan` |
 | Member clock gates | one per member | 8 ICG cells behind `xc_clock_gate` | RTL |
-| Clock switch | no phase under 444 ps, within 8 slower cycles | routed SDF, 9 PLL B offsets each way: shortest phase 444.3 / 444.1 / 444.3 ps at SS / TT / FF, switches within 6.69 ns (R06 with the OR3 root: 418.8 ps) | R15, 4e3ba26, `make check-switch` |
-| Mux pulse width | clean pulse-width checks on the mux cells, every mode | sign-off's timer checks none at a clock gate's clock pin (tool item); `make check-mux-pulse` stands in and passes in `func_a`, `func_b` and `shift` at SS, TT and FF, least margin 373.6 ps | R15, 4e3ba26 |
+| Clock switch | no phase under 444 ps, within 8 slower cycles | routed SDF, 9 PLL B offsets each way: R19c 444.2 / 444.2 / 444.3 ps at SS / TT / FF after the mux trim stage, switches within 6.69 ns (R19b before the trim: 443.9 ps at TT, failed; R15: 444.3 / 444.1 / 444.3 ps; R06 with the OR3 root: 418.8 ps) | R19c, `make check-switch` |
+| Mux pulse width | clean pulse-width checks on the mux cells, every mode | sign-off's timer checks none at a clock gate's clock pin (tool item); `make check-mux-pulse` stands in and passes in `func_a`, `func_b` and `shift` at SS, TT and FF, least margin 358.8 ps on R19c (R15: 373.6 ps) | R19c, `make check-mux-pulse` |
 | Slew, capacitance | Liberty's and the SDC's limits | no pin over, every mode and corner (R09: 19 pins over 0.32 ns at SS) | R15 whole sign-off run, `electrical` |
 | Clock pin slew | 60 ps at TT | 56.1 ps worst (R10: 67.6 ps) | R15 whole sign-off run, `clocks` |
 | Port registers | within 5% of the period of the clock mean | held in all 12 mode, clock and corner cases (sign-off's port skew figure 32.3 ps; R11: 61.4 ps) | R15 whole sign-off run, `clocks`; R15's port latency (`doc/port_latency.rst`) |
