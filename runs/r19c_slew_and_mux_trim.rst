@@ -175,6 +175,65 @@ database:
    * - ``check-floorplan``
      - PASS, 16 of 16 (starting utilization 46.38%, placed 49.98%)
 
+Whole sign-off run on R19c
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff run signoff/nilgiri_xc.toml -D flow=build/flow_r19c -j 7 --record \
+        --out build/signoff_r19c
+
+It started at commit 5405a54 at 06:52 UTC, beside the own checks, the
+hand-off views and a CI rehearsal::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 76 s
+    PASS  design       14 of 14 items passed, 78 s
+    PASS  structure    7 of 7 items passed, 88 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 528 s
+    PASS  lvs          7 of 7 items passed, 1090 s
+    PASS  bench        18 of 18 items passed, 1310 s
+    PASS  rtl          7 of 7 items passed, 1592 s
+    PASS  coverage     4 of 4 items passed, 1609 s
+    PASS  placement    4 of 4 items passed, 1704 s
+    PASS  gatesim      24 of 24 items passed, 3167 s
+    PASS  grid         7 of 7 items passed, 4219 s
+    PASS  drc          3 of 3 items passed, 4309 s
+    PASS  mutants      2 of 2 items passed, 4426 s
+    PASS  crossings    9 of 9 items passed, 5351 s
+    PASS  power        5 of 5 items passed, 5813 s
+    PASS  parasitics   3 of 3 items passed, 7468 s
+    PASS  electrical   19 of 19 items passed, 7468 s
+    PASS  slack        72 of 72 items passed, 7480 s
+    PASS  corners      14 of 14 items passed, 7480 s
+    PASS  ir           2 of 2 items passed, 7786 s
+
+
+At this commit the run had not finished: the constraint audits of the timing group, clocks and routing had not reported, so it had given no verdict.
+
+Worst slack of each scenario, from its ``sta.tsv`` (ps):
+
+.. code-block:: text
+
+   scenario   setup    endpoint                                   hold    endpoint
+   func_a SS   +0.5    member 7 out_data[5] (from fill_below)     +39.4   u_rx_port.lane_data[264]
+   func_a TT  +78.0    u_tx_port.pull[0]                          +22.4   u_reg_bank.u_request_sync.u_sync
+   func_a FF +104.9    u_tx_port.pull[0]                           +8.7   aligner lane 2 accepted_last[0]
+   func_b SS +254.8    u_tx_port.pull[4]                          +38.7   u_rx_port.lane_data[264]
+   func_b TT +307.3    u_tx_port.pull[0]                          +22.4   u_reg_bank.u_request_sync.u_sync
+   func_b FF +331.7    u_tx_port.pull[0]                           +8.7   aligner lane 2 accepted_last[0]
+   shift  SS +474.7    side A reset synchronizer                  +39.4   u_rx_port.lane_data[264]
+   shift  TT +514.9    side A reset synchronizer                  +21.9   member 1 RAM write_data_fall_n[150] (scan)
+   shift  FF +534.9    side A reset synchronizer                   +8.7   aligner lane 2 accepted_last[0]
+
+Static IR drop 2.07% (14.5 mV) on VDD and 1.99% (13.9 mV) on VSS. The
+worst slew is 303.2 ps at ``_101230_/A1`` in ``func_a`` at SS (limit 320
+ps). Mutants 28 of 30 (93.3%) and 19 of 20 control, survivors 10 and 98 as
+before. It wrote its figures to ``runs/signoff.csv``.
+
 Hand-off views and port latency on R19c
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -92,30 +92,30 @@ and R19, stays in the tree outside the default build and CI.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench on RTL | every run passes | 18 of 18 bench items pass (signoff `bench`), the pair bench among them | R15 whole sign-off run |
-| Coverage | 90% of lines and of branches | 100% of lines, 99.7% of branches, one exclusion | R15 whole sign-off run |
+| Bench on RTL | every run passes | 18 of 18 bench items pass (signoff `bench`), the pair bench among them | R19c whole sign-off run |
+| Coverage | 90% of lines and of branches | 100% of lines, 99.7% of branches, one exclusion | R19c whole sign-off run |
 | Throughput | 2.0 blocks per cycle per member | 2.0 (`bench_blocks_per_cycle`) | bench `workload`, 34c04da |
 | Pull to data | at most 3 cycles | exactly 3, checked on every pull | every bench run |
 | Fill threshold to idle edit | within 4 cycles | held by the bench's window rule | bench `fill` |
-| Mutants caught | 26 of 30, 14 of 20 control | f7d0644: 93.3% (28 of 30), 95% of control (19 of 20), main bench alone; survivors are member 3's `idle_first` counting a pair that is not kept, which no supported input shows, and the member enable's reset hold, both argued in `doc/design_review.rst`. Frozen RTL: 96.7% (29 of 30), 100% of control (20 of 20); the survivor (a member enable's reset hold one edge shorter) changes nothing seen at the ports or in the specification, argued in `doc/design_review.rst`; member 3's clock gate test pin stuck at 1 is caught by the pair bench's `member_clock_b` run, but survives at a release, where the main bench alone counts (28 of 30 in the release runs) | signoff `mutants` on f7d0644; R15 whole sign-off run |
-| Cells | about 80,000 planned at synthesis (corrected from 50,000), at most 100,000 | 80,140 at synthesis (80,095 buffers and ties aside) with `N_GROUPS` = 2, the lowest legal value; 104,702 placed in the final layout | R15 whole sign-off run (`size`, `placement`) |
-| Setup, SS, `func_a` | 0 at sign-off | R17: +4.8 ps at sign-off (whole run); R15: +2.2 ps at sign-off (R14: +5.4 ps; R09 before the ECO: -29.6 ps at 34 endpoints) | R15 whole sign-off run, 4e3ba26 |
-| Setup, SS, `func_b` | 0 | +274.3 ps at sign-off | R15 whole sign-off run |
-| Setup, SS, `shift` | 0 | +474.2 ps at sign-off | R15 whole sign-off run |
-| Hold | 0 | R17 (whole run): met in every mode at SS, TT and FF, `func_a` +15.0 / +7.3 / +5.6 ps, `func_b` +16.3 / +7.9 / +5.1 ps, `shift` +15.6 / +8.0 / +5.4 ps (R16: -6.6 ps at FF at 38 receive inputs); R15: met in every mode at SS, TT and FF: `func_a` +30.1 / +19.5 / +3.6 ps, `func_b` +30.0 / +19.5 / +3.6 ps, `shift` +21.7 / +15.9 / +1.0 ps at SS / TT / FF (R14: +7.0 ps at FF; R09: -11.7 ps in `shift`) | R17 whole sign-off run, ac97a2d; R15 whole sign-off run |
+| Mutants caught | 26 of 30, 14 of 20 control | current RTL: 93.3% (28 of 30), 95% of control (19 of 20), main bench alone; survivors are member 3's `idle_first` counting a pair that is not kept, which no supported input shows, and the member enable's reset hold, both argued in `doc/design_review.rst`. Frozen RTL: 96.7% (29 of 30) in R15's whole run, 28 of 30 in its release runs | R19c whole sign-off run; R15 |
+| Cells | about 80,000 planned at synthesis (corrected from 50,000), at most 100,000 | 82,706 at synthesis with `N_GROUPS` = 2, the lowest legal value; 108,134 logic cells in the final layout (R15: 80,140 and 104,702 on the frozen RTL) | R19c whole sign-off run (`size`), `make check-slvt` |
+| Setup, SS, `func_a` | 0 at sign-off | R19c: +0.5 ps (member 7's `out_data[5]` from `fill_below`); R17: +4.8 ps, R15: +2.2 ps on the frozen RTL | R19c whole sign-off run, 5405a54 |
+| Setup, SS, `func_b` | 0 | +254.8 ps at sign-off | R19c whole sign-off run |
+| Setup, SS, `shift` | 0 | +474.7 ps at sign-off | R19c whole sign-off run |
+| Hold | 0 | R19c: met in every mode at SS, TT and FF: `func_a` +39.4 / +22.4 / +8.7 ps, `func_b` +38.7 / +22.4 / +8.7 ps, `shift` +39.4 / +21.9 / +8.7 ps at SS / TT / FF (R17: +5.1 ps at worst, R15: +1.0 ps in `shift` at FF, frozen RTL) | R19c whole sign-off run, 5405a54 |
 | Core skew, insertion | 80 ps, 350 ps | R19c: skew 71.0 / 65.2 / 65.7 ps at SS / TT / FF in `func_a` and `func_b`, met; insertion 390.6 / 310.4 / 268.9 ps in `func_a` (`func_b` 384.8 / 306.0 / 265.5 ps), open at SS; routed and extracted, RAM clock pins counted (R17: 76.6 ps, 384.3 ps at SS; R15: 70.7 ps, 382.8 ps; R06: 144.9 ps, 457.0 ps) | R19c, `make check-clock` (`runs/r19c_slew_and_mux_trim.rst`) |
 | SLVT share | at most 25% of cells | R19c: 2.86% of the logic cells in the final database (R15: 2.47%) | R19c, `make check-slvt` |
 | Outline | rectangle 1:1.4, 46% at start, die at most 93,950 um2 | fixed at die 259.092 x 362.610 um (93,949 um2), core 253.692 x 355.050 um (90,073 um2), 1:1.3995; 46.38% at start on the current netlist (46.02% on the frozen one) | R06; R19c, `make check-floorplan` |
 | Signal layers | M1 to M7 | routing layers M2 to M7 set in the database | R03 |
-| Static IR | 3% per rail | 2.27% (15.9 mV), signoff `ir`, static, supplies at the M9 pins | R15 whole sign-off run |
+| Static IR | 3% per rail | 2.07% (14.5 mV) on VDD, 1.99% (13.9 mV) on VSS, signoff `ir`, static, supplies at the M9 pins; power read when the run ends | R19c whole sign-off run |
 | Scan | 16 chains | R19c: 26,316 scan flops in 16 chains of 1,644 or 1,645 with 9 lock-up latches, shifted through all 16 on the final netlist in 1,773 cycles at 10 ns (R15: 26,028 flops) | R19c, `make check-scan` |
 | Member clock gates | one per member | 8 ICG cells behind `xc_clock_gate` | RTL |
 | Clock switch | no phase under 444 ps, within 8 slower cycles | routed SDF, 9 PLL B offsets each way: R19c 444.2 / 444.2 / 444.3 ps at SS / TT / FF after the mux trim stage, switches within 6.69 ns (R19b before the trim: 443.9 ps at TT, failed; R15: 444.3 / 444.1 / 444.3 ps; R06 with the OR3 root: 418.8 ps) | R19c, `make check-switch` |
 | Mux pulse width | clean pulse-width checks on the mux cells, every mode | sign-off's timer checks none at a clock gate's clock pin (tool item); `make check-mux-pulse` stands in and passes in `func_a`, `func_b` and `shift` at SS, TT and FF, least margin 358.8 ps on R19c (R15: 373.6 ps) | R19c, `make check-mux-pulse` |
-| Slew, capacitance | Liberty's and the SDC's limits | no pin over, every mode and corner (R09: 19 pins over 0.32 ns at SS) | R15 whole sign-off run, `electrical` |
-| Clock pin slew | 60 ps at TT | 56.1 ps worst (R10: 67.6 ps) | R15 whole sign-off run, `clocks` |
-| Port registers | within 5% of the period of the clock mean | held in all 12 mode, clock and corner cases (sign-off's port skew figure 32.3 ps; R11: 61.4 ps) | R15 whole sign-off run, `clocks`; R15's port latency (`doc/port_latency.rst`) |
-| Layout rules | the kit's deck | `drc` passes, `lvs` passes (R09: M6.W.3 and M7.W.3 on the trunk's double-width wires) | R15 whole sign-off run |
+| Slew, capacitance | Liberty's and the SDC's limits | no pin over, every mode and corner; worst 303.2 ps at SS against 320 ps (R19: two pins over at SS, 344.5 ps; R09: 19 pins) | R19c whole sign-off run, `electrical` |
+| Clock pin slew | 60 ps at TT | read by `clocks` when the run ends (R15: 56.1 ps) | R19c whole sign-off run, `clocks` |
+| Port registers | within 5% of the period of the clock mean | held in all 12 mode, clock and corner cases (furthest core port register -30.8 ps at SS, tolerance 44.4 ps; sign-off's port skew figure read when the run ends) | R19c whole sign-off run, `clocks`; R19c's `make port-latency` (`runs/r19c_slew_and_mux_trim.rst`) |
+| Layout rules | the kit's deck | `drc` passes, `lvs` passes (R09: M6.W.3 and M7.W.3 on the trunk's double-width wires) | R19c whole sign-off run |
 | Release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks, the record compared; mutants 28 of 30 with the main bench alone (R14's and R11's release runs passed too) | R15 release run, 2524eb4 |
 
 Every figure above comes from the run named beside it, recorded in `runs/`.
