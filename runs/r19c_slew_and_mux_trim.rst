@@ -212,7 +212,7 @@ hand-off views and a CI rehearsal::
     PASS  ir           2 of 2 items passed, 7786 s
 
 
-At this commit the run had not finished: the constraint audits of the timing group, clocks and routing had not reported, so it had given no verdict.
+At this commit the run had not finished: the constraint audits of the timing group, ``clocks`` and ``routing`` had not reported, so it had given no verdict.
 
 Worst slack of each scenario, from its ``sta.tsv`` (ps):
 
@@ -232,7 +232,7 @@ Worst slack of each scenario, from its ``sta.tsv`` (ps):
 Static IR drop 2.07% (14.5 mV) on VDD and 1.99% (13.9 mV) on VSS. The
 worst slew is 303.2 ps at ``_101230_/A1`` in ``func_a`` at SS (limit 320
 ps). Mutants 28 of 30 (93.3%) and 19 of 20 control, survivors 10 and 98 as
-before. It wrote its figures to ``runs/signoff.csv``.
+before. Its figures go to ``runs/signoff.csv`` when it ends.
 
 Hand-off views and port latency on R19c
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
