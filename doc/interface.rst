@@ -320,9 +320,28 @@ Hold
    therefore delivers the blocks of about six cycles, three while the edit
    is reported and the next order is made and three while that order reaches
    it, and then the blocks up to its next allowed idle. At 69% pulls with one
-   allowed idle in every four blocks, that is about 14 blocks an edit, so a
-   group of two or three members pulled in the same cycles follows a
-   difference between its input and pull rates of up to 7% of the pull rate.
+   allowed idle in every four blocks, that is about 12 blocks an edit for a
+   group of two or three members pulled in the same cycles, or 8.3% of the
+   pull rate, away from the ends of the overhead periods. The last six blocks
+   or so of each overhead period bring no order: the block next to an
+   overhead block is never an allowed idle, the period's last allowed idle is
+   reported only while four blocks lie ahead of it once the pull is answered,
+   and no order is made in the cycle in which the members deliver the
+   overhead block. Where only the read-ahead queue reports (a queue with more
+   than nine overhead blocks, or a part more than 63 blocks long, as described
+   below), an idle is reported only from seven blocks ahead of the next block
+   to be delivered, in the cycle before the order. About the last nine blocks
+   of each period then bring no order, and an order also waits while no
+   allowed idle lies seven to eleven blocks ahead. Such a group therefore
+   follows a difference between its input and pull rates of up to 7% of the
+   pull rate while the overhead blocks of its members' streams are at least
+   64 blocks apart and no member's queue holds more than nine overhead blocks
+   (8.3% over at least 55 of every 64 blocks is 7.1%). With overhead blocks
+   at least 20 blocks apart it follows up to 3% at any depth of the queue
+   (8.3% over 11 of every 20 blocks is 4.6%, and the margin to 3% allows for
+   the read-ahead queue's waits and for the wander of the reference's fill
+   below its window). A group is not supported on streams whose overhead
+   blocks are less than 20 blocks apart.
    An ordered edit keeps its type until every member has made it, even where the
    reference's fill has moved meanwhile. A grouped member may insert again
    before the same allowed idle. It makes an ordered deletion under the same
@@ -464,7 +483,9 @@ listed read 0 and ignore writes.
      - ``OH_SPACING``
      - RW
      - [15:0] blocks from one overhead block to the next (the reset value is
-       a 100G FlexE instance's overhead spacing, see Blocks)
+       a 100G FlexE instance's overhead spacing, see Blocks). The overhead
+       monitor alone reads it. A group is supported on streams whose
+       overhead blocks are at least 20 blocks apart (Group alignment, Hold).
      - 20461
    * - 0x002
      - ``MF_LENGTH``

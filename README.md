@@ -68,7 +68,10 @@ reach; an exact report at every depth needs a mark for every queue place of
 every member, some 15,000 to 25,000 cells by our estimate, against 17,294
 left under the 100,000-cell ceiling. A deletion can stay unmade past an
 overhead block at full input and pull rates, and a group inserts only while
-every member holds at least eight blocks.
+every member holds at least eight blocks. The rate difference that a group
+follows is lower at short overhead spacings and with deep queues, and a group
+is not supported on streams whose overhead blocks are less than 20 blocks
+apart (Group alignment, Hold).
 
 Thin margins on R19c: setup +0.54 ps at SS (member 7's `out_data[5]` from
 `fill_below`, the flow's report) and PLL A's high phase at TT, 0.19 ps over
