@@ -18,7 +18,7 @@ SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl) /opt/signoff/sdc.tcl
 COMMON_SETTINGS = --setting FLOW_DIR=$(FLOW_DIR) --setting FLOW_CORNER=$(FLOW_CORNER) \
 	--setting DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: all synth scan floorplan pdn gpl place place-report cts grt grt-shift route eco eco-vt eco-skew eco-setup eco-hold eco-mux final signoff bench ci ci-flow synth-timing clean \
+.PHONY: all synth scan floorplan pdn gpl place place-report cts grt grt-shift route eco eco-vt eco-skew eco-setup eco-hold eco-mux eco-clock-slew final signoff bench ci ci-flow synth-timing clean \
 	checks check-scan check-reset check-switch check-mux-pulse check-clock check-slvt
 
 all: place
@@ -260,18 +260,52 @@ eco-mux: $(PRE_MUX_STAGE)
 		for run in func_a:SS func_b:SS shift:SS func_a:FF func_b:FF shift:FF func_a:TT; do \
 		ECO_MUX_STEP=timing ECO_MUX_MODE=$${run%:*} FLOW_CORNER=$${run#*:} $(MUX_RUN) || exit 1; done'
 
-# The final stage takes the mux trim's database with ECO_MUX=1, or the one
-# before it (above); ECO=0 takes the routed database as it is.
+# The stage before the clock slew ECO: the mux trim's with ECO_MUX=1, or the
+# one before it (above).
+ifeq ($(ECO_MUX),1)
+PRE_SLEW_STAGE = eco-mux
+PRE_SLEW_SOURCE = $(MUX_DIR)/8_eco.odb
+PRE_SLEW_SPEF = $(MUX_DIR)/reports/8_eco.spef
+else
+PRE_SLEW_STAGE = $(PRE_MUX_STAGE)
+PRE_SLEW_SOURCE = $(PRE_MUX_SOURCE)
+PRE_SLEW_SPEF = $(PRE_MUX_SPEF)
+endif
+
+# The clock slew ECO (flow/eco_clock_slew.tcl) reads every register clock
+# pin's slew at TT on the routed and extracted database, and where one is
+# over ECO_CLOCK_SLEW_TARGET ps it gives the loads on that side of the clock
+# net a buffer of their own, and routes what changed with the ECO stage's
+# route loop in the folder eco_clock_slew/. The routed result is then read
+# at TT in each mode for clock pin slew (60 ps at most) and hold, at SS for
+# setup and at FF for hold; the stage fails on a miss. ECO_CLOCK_SLEW=1 is
+# the setting from R19d on; ECO_CLOCK_SLEW=0 builds R19c.
+ECO_CLOCK_SLEW ?= 1
+ECO_CLOCK_SLEW_TARGET ?= 57
+CLOCK_SLEW_DIR = $(FLOW_DIR)/eco_clock_slew
+CLOCK_SLEW_RUN = ECO_CLOCK_SLEW_SOURCE=$(PRE_SLEW_SOURCE) ECO_CLOCK_SLEW_SPEF=$(PRE_SLEW_SPEF) $(RUN_OPENROAD) flow/eco_clock_slew.tcl
+eco-clock-slew: $(PRE_SLEW_STAGE)
+	$(STAGE) eco_clock_slew --inputs flow/eco_clock_slew.tcl flow/eco_common.tcl flow/eco_route.tcl flow/setup.tcl flow/config.mk \
+		$(SDC_FILES) $(PRE_SLEW_SOURCE) $(PRE_SLEW_SPEF) \
+		--outputs $(CLOCK_SLEW_DIR)/8_eco.odb $(CLOCK_SLEW_DIR)/reports/8_eco.spef \
+		$(COMMON_SETTINGS) --setting ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET) \
+		-- sh -c 'ECO_CLOCK_SLEW_STEP=apply ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET) FLOW_CORNER=TT $(CLOCK_SLEW_RUN) && \
+		{ test -f $(CLOCK_SLEW_DIR)/8_eco.odb || FLOW_DIR=$(CLOCK_SLEW_DIR) $(RUN_OPENROAD) flow/eco_route.tcl; } && \
+		for run in func_a:TT func_b:TT shift:TT func_a:SS func_b:SS shift:SS func_a:FF func_b:FF shift:FF; do \
+		ECO_CLOCK_SLEW_STEP=check ECO_CLOCK_SLEW_MODE=$${run%:*} FLOW_CORNER=$${run#*:} $(CLOCK_SLEW_RUN) || exit 1; done'
+
+# The final stage takes the clock slew ECO's database with ECO_CLOCK_SLEW=1,
+# or the one before it (above); ECO=0 takes the routed database as it is.
 ECO ?= 1
 ifeq ($(ECO),0)
 FINAL_STAGE = route
 FINAL_SOURCE = $(FLOW_DIR)/7_route.odb
-else ifeq ($(ECO_MUX),1)
-FINAL_STAGE = eco-mux
-FINAL_SOURCE = $(MUX_DIR)/8_eco.odb
+else ifeq ($(ECO_CLOCK_SLEW),1)
+FINAL_STAGE = eco-clock-slew
+FINAL_SOURCE = $(CLOCK_SLEW_DIR)/8_eco.odb
 else
-FINAL_STAGE = $(PRE_MUX_STAGE)
-FINAL_SOURCE = $(PRE_MUX_SOURCE)
+FINAL_STAGE = $(PRE_SLEW_STAGE)
+FINAL_SOURCE = $(PRE_SLEW_SOURCE)
 endif
 
 final: $(FINAL_STAGE)
