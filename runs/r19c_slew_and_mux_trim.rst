@@ -178,43 +178,58 @@ database:
 Whole sign-off run on R19c
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-::
+A first run (``-j 7``, started at 5405a54 at 06:52 UTC) passed 22 checks
+and was ended by the end of its session during the constraint audits, with
+no verdict. The whole run was then made again on the same database, at
+fd4140e, from 11:21 UTC::
 
-    signoff run signoff/nilgiri_xc.toml -D flow=build/flow_r19c -j 7 --record \
+    signoff run signoff/nilgiri_xc.toml -D flow=build/flow_r19c -j 8 --record \
         --out build/signoff_r19c
 
-It started at commit 5405a54 at 06:52 UTC, beside the own checks, the
-hand-off views and a CI rehearsal::
+It took 13,195 s and ended in SIGNOFF FAIL, on ``clocks`` alone::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
-    N/A   frozen       the configuration freezes nothing
-    PASS  size         2 of 2 items passed, 76 s
-    PASS  design       14 of 14 items passed, 78 s
-    PASS  structure    7 of 7 items passed, 88 s
+    PASS  size         2 of 2 items passed, 61 s
+    PASS  structure    7 of 7 items passed, 72 s
+    PASS  design       14 of 14 items passed, 74 s
     N/A   antenna      the kit has no antenna rules
-    PASS  equiv        6 of 6 items passed, 528 s
-    PASS  lvs          7 of 7 items passed, 1090 s
-    PASS  bench        18 of 18 items passed, 1310 s
-    PASS  rtl          7 of 7 items passed, 1592 s
-    PASS  coverage     4 of 4 items passed, 1609 s
-    PASS  placement    4 of 4 items passed, 1704 s
-    PASS  gatesim      24 of 24 items passed, 3167 s
-    PASS  grid         7 of 7 items passed, 4219 s
-    PASS  drc          3 of 3 items passed, 4309 s
-    PASS  mutants      2 of 2 items passed, 4426 s
-    PASS  crossings    9 of 9 items passed, 5351 s
-    PASS  power        5 of 5 items passed, 5813 s
-    PASS  parasitics   3 of 3 items passed, 7468 s
-    PASS  electrical   19 of 19 items passed, 7468 s
-    PASS  slack        72 of 72 items passed, 7480 s
-    PASS  corners      14 of 14 items passed, 7480 s
-    PASS  ir           2 of 2 items passed, 7786 s
+    PASS  equiv        6 of 6 items passed, 325 s
+    PASS  placement    4 of 4 items passed, 569 s
+    PASS  bench        18 of 18 items passed, 720 s
+    PASS  rtl          7 of 7 items passed, 821 s
+    PASS  coverage     4 of 4 items passed, 822 s
+    PASS  gatesim      24 of 24 items passed, 2514 s
+    PASS  drc          3 of 3 items passed, 3073 s
+    PASS  mutants      2 of 2 items passed, 3183 s
+    PASS  lvs          7 of 7 items passed, 4294 s
+    PASS  power        5 of 5 items passed, 4522 s
+    PASS  crossings    9 of 9 items passed, 4689 s
+    PASS  grid         7 of 7 items passed, 5229 s
+    PASS  parasitics   3 of 3 items passed, 5592 s
+    PASS  electrical   19 of 19 items passed, 5592 s
+    PASS  slack        72 of 72 items passed, 5602 s
+    PASS  corners      14 of 14 items passed, 5602 s
+    PASS  macros       11 of 11 items passed, 7799 s
+    PASS  exceptions   3 of 3 items passed, 12452 s
+    PASS  constrained  26 of 26 items passed, 12453 s
+    FAIL  clocks       21 of 24 items passed, 12454 s
+            fail slew/func_a/TT: 64.102 ps (at most 60), u_ring_node.request_data[27]$_DFFE_PP_/CLK; 3 of 26347 pins over
+            fail slew/func_b/TT: 64.102 ps (at most 60), u_ring_node.request_data[27]$_DFFE_PP_/CLK; 3 of 26347 pins over
+            fail slew/shift/TT: 64.102 ps (at most 60), u_ring_node.request_data[27]$_DFFE_PP_/CLK; 3 of 26347 pins over
+    PASS  sdc          32 of 32 items passed, 12456 s
+    PASS  ir           2 of 2 items passed, 12739 s
+    PASS  routing      5 of 5 items passed, 13195 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL nilgiri_xc (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+R19c is therefore not signed off. Its figures, as the run wrote them to
+``runs/signoff.csv``: setup +0.544 ps, hold +8.716 ps, power 181.835 mW,
+82,690 synthesised cells, cell area 19,332.3 um2, wire 1,833,020 um,
+116,259 timed endpoints.
 
-At this commit the run had not finished: the constraint audits of the timing group, ``clocks`` and ``routing`` had not reported, so it had given no verdict.
-
-Worst slack of each scenario, from its ``sta.tsv`` (ps):
+Worst slack of each scenario, from its ``sta.tsv`` (ps), the same in both
+runs:
 
 .. code-block:: text
 
@@ -232,7 +247,27 @@ Worst slack of each scenario, from its ``sta.tsv`` (ps):
 Static IR drop 2.07% (14.5 mV) on VDD and 1.99% (13.9 mV) on VSS. The
 worst slew is 303.2 ps at ``_101230_/A1`` in ``func_a`` at SS (limit 320
 ps). Mutants 28 of 30 (93.3%) and 19 of 20 control, survivors 10 and 98 as
-before. Its figures go to ``runs/signoff.csv`` when it ends.
+before. Port skew (``clocks``): the furthest core port register is 30.8 ps
+from the clock mean at SS in ``func_a`` (``u_tx_port.tx_data_n[783]``,
+tolerance 44.4 ps), the furthest ring port register 43.7 ps
+(``u_ring_node.ring_out_data[37]``, tolerance 200 ps).
+
+The clock pin slew miss
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The three pins over 60 ps at TT are ``u_ring_node.request_data[27]``,
+``[26]`` and ``[30]`` (64.10, 63.39 and 61.32 ps), read again with the
+flow's TT extraction of the final database, which gives sign-off's 64.10
+ps. All three hang on the ring clock leaf ``clknet_leaf_5_clk_node``, a
+``BUFx24_ASAP7_75t_SL`` at (97.4, 240.6) um with 30 loads: 28 ring
+registers from y = 212.8 to 274.1 um and the two ``BUFx6f`` clock slew
+buffers that the ECO stage's clock slew step put at y = 193.1 um in front of
+the ring's core reset synchroniser (``u_ring_core_reset_sync``). The
+buffers' inputs read 71.2 ps; the three registers are the southernmost on
+the way to them. That step judges SS on the placement's wire estimate,
+before the ECO route, and no later stage read clock pin slew on the routed
+wires. The clock slew ECO stage (``flow/eco_clock_slew.tcl``, dfa7e6c) is
+the repair; its layout is R19d.
 
 Hand-off views and port latency on R19c
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

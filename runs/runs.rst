@@ -256,7 +256,8 @@ area is the standard-cell area with taps after the stage.
      - 44,973 um2 with the RAMs (global route)
    * - R19c mux phase trim (``runs/r19c_slew_and_mux_trim.rst``)
      - 5405a54, on R19b's hold ECO database
-     - final database; whole sign-off run in progress
+     - final database; whole sign-off run: SIGNOFF FAIL on ``clocks`` alone
+       (clock pin slew 64.1 ps at TT, 3 pins over 60 ps)
      - +0.54 ps (SS, ``func_a``, mux trim stage's routed report)
      - 0.00 ps (the same report)
      - +8.72 ps (FF, ``func_a`` and ``func_b``), +9.60 ps (FF, ``shift``)

@@ -17,8 +17,9 @@ at 1.125 GHz (SS, 0.63 V, 100 C), in modes `func_a`, `func_b` and `shift`.
 `scripts/layout_picture.tcl` from its `final.odb`: macro rows on the north
 and south edges, receive port on the west, transmit port on the east.*
 
-**Status: R19c, the layout of the current RTL, has a final database and a
-whole sign-off run in progress; not signed off.** Commits 798ec0e and
+**Status: R19c, the layout of the current RTL, failed its whole sign-off
+run on clock pin slew alone (3 pins over 60 ps at TT); not signed off. R19d,
+R19c with the clock slew ECO stage, is being built.** Commits 798ec0e and
 0708ef5 mend five group-edit bugs in the RTL (readiness at low fill and with
 many overhead blocks queued, edit events at a hunt's flush, orders while
 members pulled in different cycles straddle an overhead block, readiness
@@ -40,14 +41,18 @@ to the route, `runs/r19c_slew_and_mux_trim.rst` after it):
   444.66 / 444.19 / 444.30 ps at SS / TT / FF, and setup (+0.54 ps) and hold
   (+8.72 ps) did not move.
 
-`signoff run signoff/nilgiri_xc.toml -D flow=build/flow_r19c -j 7 --record`
-started on R19c at 5405a54 and had not finished at this commit. R19b's whole
-run passed 21 checks, `electrical`, `slack` and `corners` among them, before
-it was stopped for R19c. On R19c, `make check-scan`, `check-reset`,
-`check-switch` (444.2 / 444.2 / 444.3 ps at SS / TT / FF), `check-mux-pulse`,
-`check-slvt` and `check-floorplan` pass, `make check-views` passes on its
-hand-off views, and its port registers lie within tolerance in all 12
-cases; `make check-clock` fails on insertion alone.
+R19c's whole sign-off run (`signoff run signoff/nilgiri_xc.toml -D
+flow=build/flow_r19c -j 8 --record`, at fd4140e) gave SIGNOFF FAIL on
+`clocks` alone: clock pin slew 64.1 ps at TT against 60 ps at
+`u_ring_node.request_data[27]`, 3 of 26,347 pins over, on a ring clock leaf
+whose wire reaches two clock slew buffers 47 um south of its driver. Its
+other 27 checks passed. R19c is therefore not signed off. The clock slew ECO
+stage (`flow/eco_clock_slew.tcl`, `make eco-clock-slew`, default
+`ECO_CLOCK_SLEW=1`) is the repair, and its layout is R19d. On R19c, `make
+check-scan`, `check-reset`, `check-switch` (444.2 / 444.2 / 444.3 ps at SS /
+TT / FF), `check-mux-pulse`, `check-slvt` and `check-floorplan` pass, `make
+check-views` passes on its hand-off views, and its port registers lie within
+tolerance in all 12 cases; `make check-clock` fails on insertion alone.
 
 Open items, in `signoff/pending`:
 
@@ -110,14 +115,14 @@ and R19, stays in the tree outside the default build and CI.
 | SLVT share | at most 25% of cells | R19c: 2.86% of the logic cells in the final database (R15: 2.47%) | R19c, `make check-slvt` |
 | Outline | rectangle 1:1.4, 46% at start, die at most 93,950 um2 | fixed at die 259.092 x 362.610 um (93,949 um2), core 253.692 x 355.050 um (90,073 um2), 1:1.3995; 46.38% at start on the current netlist (46.02% on the frozen one) | R06; R19c, `make check-floorplan` |
 | Signal layers | M1 to M7 | routing layers M2 to M7 set in the database | R03 |
-| Static IR | 3% per rail | 2.07% (14.5 mV) on VDD, 1.99% (13.9 mV) on VSS, signoff `ir`, static, supplies at the M9 pins; power read when the run ends | R19c whole sign-off run |
+| Static IR | 3% per rail | 2.07% (14.5 mV) on VDD, 1.99% (13.9 mV) on VSS, signoff `ir`, static, supplies at the M9 pins, at 181.8 mW (`power_mw`) | R19c whole sign-off run |
 | Scan | 16 chains | R19c: 26,316 scan flops in 16 chains of 1,644 or 1,645 with 9 lock-up latches, shifted through all 16 on the final netlist in 1,773 cycles at 10 ns (R15: 26,028 flops) | R19c, `make check-scan` |
 | Member clock gates | one per member | 8 ICG cells behind `xc_clock_gate` | RTL |
 | Clock switch | no phase under 444 ps, within 8 slower cycles | routed SDF, 9 PLL B offsets each way: R19c 444.2 / 444.2 / 444.3 ps at SS / TT / FF after the mux trim stage, switches within 6.69 ns (R19b before the trim: 443.9 ps at TT, failed; R15: 444.3 / 444.1 / 444.3 ps; R06 with the OR3 root: 418.8 ps) | R19c, `make check-switch` |
 | Mux pulse width | clean pulse-width checks on the mux cells, every mode | sign-off's timer checks none at a clock gate's clock pin (tool item); `make check-mux-pulse` stands in and passes in `func_a`, `func_b` and `shift` at SS, TT and FF, least margin 358.8 ps on R19c (R15: 373.6 ps) | R19c, `make check-mux-pulse` |
 | Slew, capacitance | Liberty's and the SDC's limits | no pin over, every mode and corner; worst 303.2 ps at SS against 320 ps (R19: two pins over at SS, 344.5 ps; R09: 19 pins) | R19c whole sign-off run, `electrical` |
-| Clock pin slew | 60 ps at TT | read by `clocks` when the run ends (R15: 56.1 ps) | R19c whole sign-off run, `clocks` |
-| Port registers | within 5% of the period of the clock mean | held in all 12 mode, clock and corner cases (furthest core port register -30.8 ps at SS, tolerance 44.4 ps; sign-off's port skew figure read when the run ends) | R19c whole sign-off run, `clocks`; R19c's `make port-latency` (`runs/r19c_slew_and_mux_trim.rst`) |
+| Clock pin slew | 60 ps at TT | R19c: missed, 64.1 ps at `u_ring_node.request_data[27]`, 3 of 26,347 pins over, in every mode (R15: 56.1 ps) | R19c whole sign-off run, `clocks` |
+| Port registers | within 5% of the period of the clock mean | held in all 12 mode, clock and corner cases (furthest core port register 30.8 ps from the clock mean at SS, tolerance 44.4 ps; ring 43.7 ps, tolerance 200 ps) | R19c whole sign-off run, `clocks`; R19c's `make port-latency` (`runs/r19c_slew_and_mux_trim.rst`) |
 | Layout rules | the kit's deck | `drc` passes, `lvs` passes (R09: M6.W.3 and M7.W.3 on the trunk's double-width wires) | R19c whole sign-off run |
 | Release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks, the record compared; mutants 28 of 30 with the main bench alone (R14's and R11's release runs passed too) | R15 release run, 2524eb4 |
 
