@@ -262,5 +262,14 @@ area is the standard-cell area with taps after the stage.
      - 0.00 ps (the same report)
      - +8.72 ps (FF, ``func_a`` and ``func_b``), +9.60 ps (FF, ``shift``)
      - 0; ECO route of 5 nets clean in one attempt
-     - not run yet
+     - ``drc`` and ``lvs`` passed (sign-off)
      - 44,973 um2 with the RAMs (global route)
+   * - R19d clock slew ECO (``runs/r19d_clock_slew_eco.rst``)
+     - dfa7e6c, on R19c's mux trim database
+     - final database; a partial sign-off run (no whole run)
+     - +0.54 ps (SS, ``func_a``, clock slew ECO stage's routed report)
+     - 0.00 ps (the same report)
+     - +8.72 ps (FF, ``func_a`` and ``func_b``), +9.60 ps (FF, ``shift``)
+     - 0; ECO route of 2 nets clean in one attempt
+     - ``drc`` passed (sign-off, partial run)
+     - R19c's (44,973 um2 with the RAMs at global route) and one ``BUFx12f``

@@ -19,7 +19,9 @@ and south edges, receive port on the west, transmit port on the east.*
 
 **Status: R19c, the layout of the current RTL, failed its whole sign-off
 run on clock pin slew alone (3 pins over 60 ps at TT); not signed off. R19d,
-R19c with the clock slew ECO stage, is being built.** Commits 798ec0e and
+R19c with the clock slew ECO stage, has a final database with no clock pin
+over 60 ps at TT in the flow's reports and no whole sign-off run yet; not
+signed off.** Commits 798ec0e and
 0708ef5 mend five group-edit bugs in the RTL (readiness at low fill and with
 many overhead blocks queued, edit events at a hunt's flush, orders while
 members pulled in different cycles straddle an overhead block, readiness
@@ -48,7 +50,10 @@ flow=build/flow_r19c -j 8 --record`, at fd4140e) gave SIGNOFF FAIL on
 whose wire reaches two clock slew buffers 47 um south of its driver. Its
 other 27 checks passed. R19c is therefore not signed off. The clock slew ECO
 stage (`flow/eco_clock_slew.tcl`, `make eco-clock-slew`, default
-`ECO_CLOCK_SLEW=1`) is the repair, and its layout is R19d. On R19c, `make
+`ECO_CLOCK_SLEW=1`) is the repair, and its layout is R19d
+(`runs/r19d_clock_slew_eco.rst`): one `BUFx12f` takes six loads off that
+leaf, the routed worst clock pin slew at TT is 54.5 ps, and setup (+0.54
+ps) and hold (+8.72 ps) read as on R19c in the stage's reports. On R19c, `make
 check-scan`, `check-reset`, `check-switch` (444.2 / 444.2 / 444.3 ps at SS /
 TT / FF), `check-mux-pulse`, `check-slvt` and `check-floorplan` pass, `make
 check-views` passes on its hand-off views, and its port registers lie within
