@@ -77,8 +77,35 @@ run of the checks that the stage can move was started at d8b1ef0::
         --only drc,lvs,routing,parasitics,electrical,slack,corners,clocks \
         --out build/signoff_r19d_part
 
-Such a run is no sign-off (SIGNOFF PARTIAL at best). ``drc`` passed (3 of 3
-items, 1,088 s); the other checks had not reported at this commit.
+Such a run is no sign-off (SIGNOFF PARTIAL at best). What it had reported
+when the session ended::
+
+    PASS  drc          3 of 3 items passed, 1088 s
+    PASS  parasitics   3 of 3 items passed, 2531 s
+    PASS  electrical   19 of 19 items passed, 2532 s
+    PASS  slack        72 of 72 items passed, 2534 s
+    PASS  corners      14 of 14 items passed, 2534 s
+    PASS  lvs          7 of 7 items passed, 4150 s
+
+``clocks`` and ``routing`` had not reported: they wait for the timing
+group's constraint audits, which take about 40 minutes a mode and were on
+``func_a`` at SS at 17:39 UTC. So sign-off's own clock pin slew figure on
+R19d is not known; the flow's extraction, which read sign-off's 64.10 ps on
+R19c, reads 54.50 ps at worst. Worst slack of each scenario, from the run's
+``sta.tsv`` files (ps):
+
+.. code-block:: text
+
+   scenario   setup    hold
+   func_a SS   +0.5   +39.3
+   func_a TT  +78.1   +22.4
+   func_a FF +103.6    +8.7
+   func_b SS +254.8   +38.7
+   func_b TT +307.3   +22.4
+   func_b FF +331.7    +8.7
+   shift  SS +474.7   +39.4
+   shift  TT +514.9   +21.9
+   shift  FF +534.9    +8.7
 
 Not run on R19d: the own checks (``make checks``), the hand-off views and
 port latency, the whole sign-off run and a release run. The stage changed

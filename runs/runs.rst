@@ -271,5 +271,5 @@ area is the standard-cell area with taps after the stage.
      - 0.00 ps (the same report)
      - +8.72 ps (FF, ``func_a`` and ``func_b``), +9.60 ps (FF, ``shift``)
      - 0; ECO route of 2 nets clean in one attempt
-     - ``drc`` passed (sign-off, partial run)
+     - ``drc`` and ``lvs`` passed (sign-off, partial run)
      - R19c's (44,973 um2 with the RAMs at global route) and one ``BUFx12f``

@@ -53,7 +53,10 @@ stage (`flow/eco_clock_slew.tcl`, `make eco-clock-slew`, default
 `ECO_CLOCK_SLEW=1`) is the repair, and its layout is R19d
 (`runs/r19d_clock_slew_eco.rst`): one `BUFx12f` takes six loads off that
 leaf, the routed worst clock pin slew at TT is 54.5 ps, and setup (+0.54
-ps) and hold (+8.72 ps) read as on R19c in the stage's reports. On R19c, `make
+ps) and hold (+8.72 ps) read as on R19c in the stage's reports. A partial
+sign-off run on R19d passed `drc`, `lvs`, `parasitics`, `electrical`,
+`slack` (setup +0.5 ps, hold +8.7 ps) and `corners`; its `clocks` and
+`routing` had not reported when the session ended. On R19c, `make
 check-scan`, `check-reset`, `check-switch` (444.2 / 444.2 / 444.3 ps at SS /
 TT / FF), `check-mux-pulse`, `check-slvt` and `check-floorplan` pass, `make
 check-views` passes on its hand-off views, and its port registers lie within
