@@ -216,7 +216,8 @@ changed size and routes their nets again.
 No set of the 1,944 within 4 ps had more than 0.11 ps of least margin
 before the route, and none at all more than 0.20 ps: the high phase at TT
 is the shortest in every set, and the search gains little on it. The
-margin at TT, 0.19 ps on the routed R19c database, stays the thinnest
+margin at TT, 0.19 ps on the routed R19c database (R19d, which changes
+no core clock cell, reads the same 444.2 ps), stays the thinnest
 figure of the switch check. Raising it further needs another root, which
 is a change of the RTL.
 
@@ -234,6 +235,7 @@ the edited database) are OpenSTA runs outside the flow, on R07's database
 edited to the new root. The layouts built since with this root were checked
 by ``make check-switch`` on their final netlist and routed SDF: R15 read
 444.3 / 444.1 / 444.3 ps at SS / TT / FF, R19b 444.0 / 443.9 / 444.3 ps,
-and R19c, after the mux trim stage, 444.2 / 444.2 / 444.3 ps
-(``runs/r19c_slew_and_mux_trim.rst``). The trim stage's own timing (Trim
+R19c, after the mux trim stage, 444.2 / 444.2 / 444.3 ps
+(``runs/r19c_slew_and_mux_trim.rst``), and R19d the same
+(``runs/r19d_clock_slew_eco.rst``). The trim stage's own timing (Trim
 on each layout) runs in the flow, in ``make eco-mux``.

@@ -83,9 +83,10 @@ First review
        the core clock running.
      - bench ``resets`` (ring reset alone in mid-traffic, no lost block),
        clock switch simulation (``make check-switch``), which passes on the
-       routed R15 netlist (the release) with a shortest core phase
-       of 444.1 ps over SS, TT and FF, and ``make check-mux-pulse``, which
-       passes on R15 in every mode and corner (least margin 373.6 ps).
+       routed R19d netlist (the layout of the current RTL) with a shortest
+       core phase of 444.2 ps over SS, TT and FF, and ``make
+       check-mux-pulse``, which passes on R19d in every mode and corner
+       (least margin 358.8 ps; R15: 444.1 ps and 373.6 ps).
        Sign-off's timer checks no pulse width at a clock gate's clock pin, so
        that item stays open as a tool item (``clock_switch`` in
        ``signoff/pending``).
@@ -119,10 +120,11 @@ First review
        the core path. Clock cells may be SLVT. The trunk runs on M6 and M7
        with an insertion budget by segment.
      - clock skew and insertion script on the first tree, both functional
-       modes, every corner. Open: the routed R15 tree (the release,
-       with the clock ECO and the skew ECO) has 382.8 ps of insertion at SS in
-       ``func_a`` and 378.5 ps in ``func_b`` (R14: 404.1 ps, R11: 420.1 ps).
-       TT and FF meet 350 ps (``clock_tree`` in ``signoff/pending``).
+       modes, every corner. Open: the routed R19d tree (the layout of the
+       current RTL) has 390.6 ps of insertion at SS in ``func_a`` and 384.8 ps
+       in ``func_b`` (R15, the frozen RTL's release: 382.8 ps; R14: 404.1 ps,
+       R11: 420.1 ps). TT and FF meet 350 ps (``clock_tree`` in
+       ``signoff/pending``).
    * - DR-11
      - Clocking the macros early for their 50 ps hold takes about 49 ps of
        the 80 ps skew target at SS.
@@ -130,13 +132,13 @@ First review
      - Falling-edge registers in the RAM wrapper launch the macro inputs, and
        the macro clocks are balanced with the flops.
      - sign-off hold at the macro pins, every corner, and the skew script.
-       R15, the release, meets hold at every corner in every mode,
-       macro pins included (whole sign-off run, ``slack``), with +3.6 ps in
-       ``func_a`` and ``func_b`` and +1.0 ps in ``shift``, both at FF. With
-       the skew ECO (``runs/r15_skew_eco.rst``) its skew is 70.7 / 55.7 /
-       57.7 ps at SS / TT / FF in ``func_a`` and 70.7 / 56.0 / 58.3 ps in
-       ``func_b``, within 80 ps (R14: 92.0 ps at SS, R11 before the clock
-       ECO: 108.0 ps). The skew target is met. ``make check-clock`` still
+       R19d, the layout of the current RTL, meets hold at every corner in
+       every mode, macro pins included (whole sign-off run at 7032a1f,
+       ``slack``), with +8.7 ps at FF in every mode (R15, the frozen RTL's
+       release: +3.6 ps in ``func_a`` and ``func_b``, +1.0 ps in ``shift``).
+       Its skew is 71.0 / 65.2 / 65.7 ps at SS / TT / FF in ``func_a`` and
+       ``func_b``, within 80 ps (R15 with the skew ECO: 70.7 ps at SS; R14:
+       92.0 ps, R11 before the clock ECO: 108.0 ps). The skew target is met. ``make check-clock`` still
        fails on insertion at SS, which stays open under DR-10.
    * - DR-12
      - An outline sized on plain flops is about 4 um narrower than the bands
@@ -198,8 +200,8 @@ it.
        mode and corner as a requirement on the neighbours' clock trees.
      - sign-off ``clocks`` and ``sdc`` checks, ``doc/integration.rst``,
        ``make port-latency`` (``doc/port_latency.rst``). The ``sdc`` check
-       and the ``clocks`` check's port register items pass in R15's whole
-       sign-off run, and R15's port latency figures (``make
+       and the ``clocks`` check's port register items pass in R19d's whole
+       sign-off run, and R19d's port latency figures (``make
        port-latency-SS``, ``-TT`` and ``-FF``) put every port register
        within 5% of its clock's period of the clock mean, in all 12 cases.
    * - R2-4

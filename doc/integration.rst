@@ -6,14 +6,15 @@ Every copy is the same hardened block, 259.092 x 362.610 um, so whatever
 differs between the copies comes in through pins that the chip ties off.
 
 The views (``make handoff``) and the figures in these notes come from run
-R15's routed database, the release, which is R14's routed database
-with the skew ECO (``runs/r15_skew_eco.rst``). The block is not signed off
-(see Open items). A figure taken from another run names that run.
-``make check-views`` passes on the R15 views in ``func_a`` and ``func_b``, and
-in the generated `Port register clock latency <port_latency.rst>`_ page
-(R15's ``make port-latency-SS``, ``-TT`` and ``-FF`` figures, written
-by ``scripts/port_latency.py --run R15``) every port register lies within 5% of its
-clock's period of the clock mean in all 12 cases, as in R15's whole
+R19d's routed database, the layout of the current RTL, which is R19c's mux
+trim database with the clock slew ECO stage
+(``runs/r19d_clock_slew_eco.rst``). The block is not signed off (see Open
+items). A figure taken from another run names that run.
+``make check-views`` passes on the R19d views in ``func_a`` and ``func_b``,
+and in the generated `Port register clock latency <port_latency.rst>`_ page
+(R19d's ``make port-latency-SS``, ``-TT`` and ``-FF`` figures, written by
+``scripts/port_latency.py --run R19d``) every port register lies within 5%
+of its clock's period of the clock mean in all 12 cases, as in R19d's whole
 sign-off run.
 
 Views
@@ -58,10 +59,10 @@ and the chip times scan flat with the netlist, the SPEF and
 
 Note that the setup and hold figures at the model's inputs already include the
 block's own clock latency. The largest hold of the ``func_a`` model at SS is
-289.1 ps, at ``rx_data[778]`` (R15), and it sets the worst receive hold of
-the view check below. At SS the model's clock-tree arcs run from 13.2 to
-393.5 ps at ``clk_pll_a`` and from 13.6 to 389.2 ps at ``clk_pll_b``, and
-the ``func_a`` and ``func_b`` models carry the same arcs (R15). The chip's
+281.2 ps, at ``rx_data[370]`` (R19d; 270.2 ps at the same pin in
+``func_b``). At SS the model's clock-tree arcs run from 17.8 to 380.9 ps at
+``clk_pll_a`` and from 13.6 to 369.9 ps at ``clk_pll_b``, and the
+``func_a`` and ``func_b`` models carry the same arcs (R19d). The chip's
 trees should therefore be balanced to the port register latency below, not
 to these arcs.
 
@@ -81,8 +82,8 @@ failing on edited copies of the views (a setup arc taken out, every arc taken
 out, a LEF pin or supply pin taken out, a supply written as a signal, the SS
 model under the FF name).
 
-On the R15 views every pin of every group is timed in both modes at all
-three corners (``build/flow/logs/check_views.log`` of R15). The groups
+On the R19d views every pin of every group is timed in both modes at all
+three corners (``build/flow/logs/check_views.log`` of R19d). The groups
 ``receive`` and ``ring_in`` run from the wrapper's inputs into the west copy,
 ``pull`` from the wrapper's inputs into both copies, ``transmit`` and
 ``ring_out`` from the east copy to the wrapper's outputs, and ``link`` and
@@ -103,66 +104,66 @@ copy. The worst setup and hold slack of each group, in ps:
      - ``ring_out``
    * - ``func_a``
      - SS
-     - 575.7 / -267.1
-     - 408.3 / -201.5
-     - 416.7 / 152.8
-     - -266.8 / 418.5
-     - 1921.9 / -138.9
-     - 3343.8 / 237.6
-     - 1274.3 / 369.4
+     - 515.8 / -268.2
+     - 405.2 / -194.7
+     - 383.0 / 166.8
+     - -285.6 / 432.2
+     - 1868.3 / -130.0
+     - 3323.6 / 264.6
+     - 1340.6 / 359.5
    * - ``func_a``
      - TT
-     - 572.0 / -210.6
-     - 380.4 / -160.4
-     - 551.1 / 95.8
-     - -134.7 / 316.6
-     - 1935.0 / -106.2
-     - 3519.4 / 153.0
-     - 1446.9 / 271.3
+     - 531.8 / -216.3
+     - 376.2 / -162.5
+     - 517.6 / 101.7
+     - -158.1 / 326.5
+     - 1899.6 / -102.8
+     - 3507.7 / 170.2
+     - 1491.4 / 263.6
    * - ``func_a``
      - FF
-     - 569.9 / -179.4
-     - 366.4 / -138.3
-     - 621.9 / 65.4
-     - -65.0 / 261.2
-     - 1936.1 / -92.5
-     - 3617.9 / 105.3
-     - 1544.8 / 217.5
+     - 539.4 / -188.3
+     - 357.6 / -148.0
+     - 590.8 / 68.1
+     - -90.4 / 269.1
+     - 1917.8 / -90.6
+     - 3610.7 / 118.0
+     - 1570.5 / 210.7
    * - ``func_b``
      - SS
-     - 941.6 / -262.8
-     - 632.2 / -197.2
-     - 1106.9 / 152.8
-     - -34.4 / 414.2
-     - 1921.9 / -138.9
-     - 3343.8 / 237.6
-     - 1274.3 / 369.4
+     - 875.1 / -257.1
+     - 622.5 / -183.7
+     - 1073.4 / 166.8
+     - -46.5 / 421.2
+     - 1868.3 / -130.0
+     - 3323.6 / 264.6
+     - 1340.6 / 359.5
    * - ``func_b``
      - TT
-     - 938.1 / -206.6
-     - 604.5 / -156.4
-     - 1241.1 / 95.8
-     - 97.4 / 312.6
-     - 1935.0 / -106.2
-     - 3519.4 / 153.0
-     - 1446.9 / 271.3
+     - 894.0 / -208.4
+     - 596.4 / -154.7
+     - 1207.6 / 101.7
+     - 77.9 / 318.6
+     - 1899.6 / -102.8
+     - 3507.7 / 170.2
+     - 1491.4 / 263.6
    * - ``func_b``
      - FF
-     - 936.1 / -175.4
-     - 590.6 / -134.3
-     - 1312.0 / 65.4
-     - 167.1 / 257.3
-     - 1936.1 / -92.5
-     - 3617.9 / 105.3
-     - 1544.8 / 217.5
+     - 903.4 / -182.4
+     - 579.6 / -142.0
+     - 1280.8 / 68.1
+     - 143.7 / 263.2
+     - 1917.8 / -90.6
+     - 3610.7 / 118.0
+     - 1570.5 / 210.7
 
 The wrapper's clocks are ideal at the PLL pins, so these figures count the
 block's insertion against the neighbours. Adding the reference arrival of the
 next section gives the slack with the neighbours clocked as required, still
 without derates. The transmit outputs at SS in ``func_a`` then read
--266.8 + 331.9 = +65.1 ps, and the receive hold reads -267.1 + 331.9 =
-+64.8 ps. R15's whole sign-off run, with its 5% derates, meets setup at every
-endpoint, the transmit outputs included, with a worst slack of +2.2 ps in
+-285.6 + 339.9 = +54.3 ps, and the receive hold reads -268.2 + 339.9 =
++71.7 ps. R19d's whole sign-off run, with its 5% derates, meets setup at every
+endpoint, the transmit outputs included, with a worst slack of +0.5 ps in
 ``func_a`` at SS. Between the two copies
 both ends carry the same insertion, and the ``link`` and ``ring_link`` paths
 are met at every corner.
@@ -171,8 +172,9 @@ Pin map
 -------
 
 Signal pins are 0.24 um long at the die edge, one track wide, spread evenly
-over their span on the layer's own tracks. Positions are those of the R15
-abstract, which equals R14's and R11's.
+over their span on the layer's own tracks. Positions are those of the R19d
+abstract, read from its LEF; they are the positions that these notes gave
+for the R15 abstract.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +276,7 @@ measures the figures on the routed database with each corner's parasitics
 and writes them, with each group of port registers, to
 `Port register clock latency <port_latency.rst>`_.
 
-The reference arrival in R15, from the PLL pin of the mode (core) or from
+The reference arrival in R19d, from the PLL pin of the mode (core) or from
 ``clk_ring`` (ring) to the reference register, with the range of the port
 registers in parentheses, in ps:
 
@@ -288,36 +290,38 @@ registers in parentheses, in ps:
      - FF
    * - ``func_a``
      - core
-     - 331.9 (301.7 to 335.6)
-     - 259.2 (240.2 to 268.1)
-     - 220.9 (205.0 to 233.0)
+     - 339.9 (309.1 to 346.7)
+     - 265.3 (245.5 to 275.7)
+     - 225.8 (212.3 to 238.6)
    * - ``func_a``
      - ring
-     - 243.0 (236.0 to 256.6)
-     - 187.7 (181.8 to 199.6)
-     - 158.5 (152.7 to 169.6)
+     - 243.0 (231.9 to 285.6)
+     - 187.3 (179.0 to 223.5)
+     - 158.3 (150.0 to 190.8)
    * - ``func_b``
      - core
-     - 327.6 (297.4 to 331.4)
-     - 255.2 (236.2 to 264.1)
-     - 216.9 (201.0 to 229.1)
+     - 333.8 (303.1 to 340.6)
+     - 260.8 (240.9 to 271.2)
+     - 222.2 (208.7 to 235.0)
    * - ``func_b``
      - ring
-     - 243.0 (236.0 to 256.6)
-     - 187.7 (181.8 to 199.6)
-     - 158.5 (152.7 to 169.6)
+     - 243.0 (231.9 to 285.6)
+     - 187.3 (179.0 to 223.5)
+     - 158.3 (150.0 to 190.8)
 
-The figures are R15's (``make port-latency-SS``, ``-TT`` and ``-FF``).
+The figures are R19d's (``make port-latency-SS``, ``-TT`` and ``-FF``).
 
 The port registers of the core clock are not held within a narrow band of
-their mean. In R15 they spread over 33.9 ps (``func_a``) and 34.0 ps
-(``func_b``) at SS, and the earliest, a transmit launch register, is clocked
-30.2 ps before the clock mean and 20.7 ps before the port registers' own
-mean, so a neighbour clocked at the reference arrival still sees that spread
-in its slack. The ring port
-registers spread over 20.6 ps and stay within 13.7 ps of their clock mean.
-Both lie inside the tolerance of sign-off's port register rule, which R15's
-whole sign-off run finds held in all 12 cases (``clocks`` check).
+their mean. In R19d they spread over 37.6 ps in ``func_a`` and in
+``func_b`` at SS, and the earliest, a transmit launch register, is clocked
+30.8 ps before the clock mean and 19.5 ps before the port registers' own
+mean in ``func_a``, so a neighbour clocked at the reference arrival still
+sees that spread in its slack. The ring port registers spread over 53.6 ps
+at SS and stay within 43.4 ps of their clock mean; the latest is a
+``ring_out`` launch register. Both lie inside the tolerance of sign-off's
+port register rule (44.4 ps for the core clock in ``func_a``, 200 ps for
+the ring clock), which R19d's whole sign-off run finds held in all 12 cases
+(``clocks`` check).
 
 Clocks and clock selection
 --------------------------
@@ -359,9 +363,9 @@ both PLL gates without a clock.
 #. Restart traffic.
 
 The old side must keep running until its gate has closed, because the gate
-closes on that side's own clock. The clock switch simulation on the R15
+closes on that side's own clock. The clock switch simulation on the R19d
 netlist with its routed delays (``make check-switch``) switches within
-6.69 ns, with no core phase under 444.1 ps at SS, TT and FF.
+6.69 ns, with no core phase under 444.2 ps at SS, TT and FF.
 
 Resets
 ------
@@ -437,17 +441,17 @@ complemented. ``scan_out`` is low in the functional modes.
    :header-rows: 1
 
    * - Chains
-     - Length (R15)
+     - Length (R19d)
      - Output
    * - 0, 4, 8, 12
-     - 1,626
+     - 1,644
      - as shifted in
    * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
-     - 1,627
+     - 1,645
      - complemented
 
-In R15 the 26,028 scan flops and 9 lock-up latches shift through all 16
-chains in 1,755 cycles of 10 ns on the final netlist (``make check-scan``).
+In R19d the 26,316 scan flops and 9 lock-up latches shift through all 16
+chains in 1,773 cycles of 10 ns on the final netlist (``make check-scan``).
 The PLL and ring clock pins may stay low during shift, and both resets may be
 held asserted, as in that simulation. The block defines no capture mode.
 
@@ -455,7 +459,7 @@ Supplies
 --------
 
 VDD and VSS are block pins on M9, each twelve vertical straps of 1.6 um,
-21.6 um apart, from y 3.771 to 358.839 um (R15 abstract). Underneath, the
+21.6 um apart, from y 3.771 to 358.839 um (R19d abstract). Underneath, the
 block's grid has M1 and M2 rails, M5 and M6 straps every 5.4 um over the
 whole core and over the RAMs' M4 supply bars, M7 every 21.6 um and an M8
 mesh joining M7 to the M9 straps. The abstract blocks M1 to M9 over the
@@ -463,13 +467,13 @@ whole block, so the chip routes nothing across it. The chip reaches the
 straps from the Pad layer through V9, or with bumps on the straps.
 
 The IR drop check of the sign-off (``ir``) is static, at the power of the
-``func_a`` workload on the final netlist (180.6 mW at TT in R15's whole
-sign-off run, 85.2 mW of it in the RAMs, whose power is only what their
+``func_a`` workload on the final netlist (181.8 mW at TT in R19d's whole
+sign-off run, 85.3 mW of it in the RAMs, whose power is only what their
 Liberty states, an estimate). The configuration names no supply points, so the check feeds
 each net at its block pins, that is along the whole length of every M9
-strap. R15's whole run reads 2.27% (15.9 mV) on VDD and 2.12% (14.8 mV) on
-VSS against the 3% limit, worst under member 1's and member 0's falling-edge
-clock hubs.
+strap. R19d's whole run reads 2.07% (14.5 mV) on VDD and 1.99% (13.9 mV) on
+VSS against the 3% limit, worst under member 1's falling-edge clock hub on
+VDD and at a clock repeater near the east edge on VSS.
 
 The 3% is this block's share of the drop, because the drop from the bumps to
 the M9 straps adds to it. The chip must therefore hold its own drop to every
@@ -482,8 +486,8 @@ Timing exceptions
 
 Every exception below has its comment in the source constraints, and the
 sign-off's ``exceptions`` check, which finds each one's paths in some mode,
-passed in R15's whole sign-off run (20 exceptions, 588 endpoints,
-``runs/r15_skew_eco.rst``). The crossings are proved structurally by the
+passed in R19d's whole sign-off run (20 exceptions, 600 endpoints,
+``runs/r19d_clock_slew_eco.rst``). The crossings are proved structurally by the
 sign-off's ``crossings`` check against the five schemes of
 ``signoff/nilgiri_xc.toml``, which passed in the same run.
 
@@ -569,30 +573,32 @@ timing matter.
 Open items
 ----------
 
-R15, the release, gives SIGNOFF PASS in its whole sign-off run, with 28
-checks passed over ``func_a``, ``func_b`` and ``shift``, and in its release
-run at commit 2524eb4 (29 checks, ``runs/r15_release.rst``). R14's
-release run gave SIGNOFF PASS at commit 8fa6acd. The block is still not
-signed off, because ``make check-clock`` fails on R15. The items in
+R19d, the layout of the current RTL, gives SIGNOFF PASS in its whole
+sign-off run at commit 7032a1f, with 28 checks passed over ``func_a``,
+``func_b`` and ``shift``, and in its release run at commit e22dd20 (29
+checks, ``runs/r19d_clock_slew_eco.rst``). R15, the layout
+of the RTL frozen at a5f54bb, gave SIGNOFF PASS in its whole run and in its
+release run at commit 2524eb4 (``runs/r15_release.rst``). The block is still
+not signed off, because ``make check-clock`` fails on R19d. The items in
 ``signoff/pending`` that the chip sees are:
 
-- The core tree's insertion at SS is 382.8 ps in ``func_a`` and 378.5 ps in
-  ``func_b`` against 350 ps, at member 4's write register
-  ``word_blocks[73]`` (R15, ``make check-clock``). TT and FF meet the
-  limit, at 301.4 and 260.2 ps in ``func_a``. The skew is now within 80 ps
-  at every corner in both modes, at 70.7, 55.7 and 57.7 ps at SS, TT and FF
-  in ``func_a``. The chip's trees are to be balanced to the port register
-  latency above, which already carries this insertion.
+- The core tree's insertion at SS is 390.6 ps in ``func_a`` and 384.8 ps in
+  ``func_b`` against 350 ps, at member 3's RAM clock pin
+  (``u_egress.g_member[3].u_member.u_buffer.u_ram.u_high/clk``; R19d,
+  ``make check-clock``). TT and FF meet the limit, at 310.4 and 268.9 ps
+  in ``func_a``. The skew is within 80 ps at every corner in both modes, at
+  71.0, 65.2 and 65.7 ps at SS, TT and FF in ``func_a``. The chip's trees
+  are to be balanced to the port register latency above, which already
+  carries this insertion.
 - Sign-off's timer checks no pulse width at a clock gate's clock pin, so
   the mux's gates are judged by ``make check-mux-pulse`` instead (passes on
-  R15 in every mode and corner).
+  R19d in every mode and corner, least margin 358.8 ps at side A's clock
+  gate at SS).
 
 Three more weaknesses of these notes:
 
 - The IR figure feeds the grid along every M9 strap, not at bump points, so
   it is the best case for the chip's connection.
 - The shift mode has no timing model, and no capture mode is defined.
-- Hold in ``shift`` at FF has only +1.0 ps in R15's sign-off, on the scan hop
-  out of the register group that the skew ECO moved (member 3's
-  ``word_blocks[161]`` to ``word_blocks[146]``), so the chip's flat scan
-  timing has little hold margin on that path.
+- Hold at FF has +8.7 ps at worst in R19d's sign-off, in every mode, so the
+  chip's flat scan timing in ``shift`` has that margin and no more.

@@ -70,48 +70,132 @@ latency.
 Sign-off on R19d
 ~~~~~~~~~~~~~~~~
 
-No whole sign-off run has been made on R19d, so R19d is not signed off. A
-run of the checks that the stage can move was started at d8b1ef0::
+A run of the checks that the stage can move was started first, at d8b1ef0::
 
     signoff run signoff/nilgiri_xc.toml -D flow=build/flow_r19d -j 8 \
         --only drc,lvs,routing,parasitics,electrical,slack,corners,clocks \
         --out build/signoff_r19d_part
 
-Such a run is no sign-off (SIGNOFF PARTIAL at best). What it had reported
-when the session ended::
+Such a run is no sign-off. It passed ``drc``, ``parasitics``,
+``electrical``, ``slack``, ``corners`` and ``lvs`` before the session
+ended; ``clocks`` and ``routing`` had not reported.
 
-    PASS  drc          3 of 3 items passed, 1088 s
-    PASS  parasitics   3 of 3 items passed, 2531 s
-    PASS  electrical   19 of 19 items passed, 2532 s
-    PASS  slack        72 of 72 items passed, 2534 s
-    PASS  corners      14 of 14 items passed, 2534 s
-    PASS  lvs          7 of 7 items passed, 4150 s
+The whole sign-off run, at 7032a1f, from 17:58 to 20:32 UTC (2 h 34 min)::
 
-``clocks`` and ``routing`` had not reported: they wait for the timing
-group's constraint audits, which take about 40 minutes a mode and were on
-``func_a`` at SS at 17:39 UTC. So sign-off's own clock pin slew figure on
-R19d is not known; the flow's extraction, which read sign-off's 64.10 ps on
-R19c, reads 54.50 ps at worst. Worst slack of each scenario, from the run's
-``sta.tsv`` files (ps):
+    signoff run signoff/nilgiri_xc.toml -D flow=build/flow_r19d -j 8 --record \
+        --out build/signoff_r19d
+
+ended in ``SIGNOFF PASS nilgiri_xc: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record``. Excerpts of its log and
+``report.json``::
+
+    PASS  bench        18 of 18 items passed, 415 s
+    PASS  coverage     4 of 4 items passed, 444 s
+    PASS  mutants      2 of 2 items passed, 1397 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+    PASS  crossings    9 of 9 items passed, 1740 s
+    PASS  power        5 of 5 items passed, 2495 s
+    PASS  lvs          7 of 7 items passed, 2662 s
+    PASS  drc          3 of 3 items passed, 3307 s
+    PASS  electrical   19 of 19 items passed, 3738 s
+    PASS  slack        72 of 72 items passed, 3741 s
+    PASS  corners      14 of 14 items passed, 3741 s
+    PASS  ir           2 of 2 items passed, 3905 s
+    PASS  exceptions   3 of 3 items passed, 8642 s
+    PASS  clocks       24 of 24 items passed, 8644 s
+    PASS  sdc          32 of 32 items passed, 8647 s
+    PASS  routing      5 of 5 items passed, 9217 s
+    slew/func_a/TT       54.504 ps (at most 60), u_ring_node.in_data[12]$_DFF_P_/CLK; 0 of 26347 pins over
+    port_skew/func_a/SS/core  0.030765 ns (at most 0.044444), u_tx_port.tx_data_n[783]$_DFF_P_/CLK
+    port_skew/func_a/SS/ring  0.04342 ns (at most 0.2), u_ring_node.ring_out_data[37]$_DFF_P_/CLK
+    drop/VDD             2.0651 % (at most 3), 14.5 mV at clock_member_1_falling_hub (168.156, 259.47)
+    drop/VSS             1.9927 % (at most 3), 13.9 mV at clock_repeater_4 (255.474, 92.88)
+    total                181.8 mW on the run test=workload, mode func_a, corner TT
+    figures: setup_slack_ns=0.000544 hold_slack_ns=0.008716 timed_endpoints=1.1626e+05 exceptions=20 excepted_endpoints=600
+
+The ``clocks`` check reads the same clock pin slew, 54.50 ps at
+``u_ring_node.in_data[12]``, in every mode, against R19c's 64.1 ps. Worst slack of each scenario, from
+the run's ``sta.tsv`` files (ps); register setup and hold, as in the
+partial run's table, and the removal checks at the reset synchronizers,
+which set the run's ``hold_slack`` figures at SS and TT:
 
 .. code-block:: text
 
-   scenario   setup    hold
-   func_a SS   +0.5   +39.3
-   func_a TT  +78.1   +22.4
-   func_a FF +103.6    +8.7
-   func_b SS +254.8   +38.7
-   func_b TT +307.3   +22.4
-   func_b FF +331.7    +8.7
-   shift  SS +474.7   +39.4
-   shift  TT +514.9   +21.9
-   shift  FF +534.9    +8.7
+   scenario   setup    hold  removal
+   func_a SS   +0.5   +39.3    +36.7
+   func_a TT  +78.1   +22.4    +19.1
+   func_a FF +103.6    +8.7     +9.6
+   func_b SS +254.8   +38.7    +36.7
+   func_b TT +307.3   +22.4    +19.1
+   func_b FF +331.7    +8.7     +9.6
+   shift  SS +474.7   +39.4    +36.7
+   shift  TT +514.9   +21.9    +19.1
+   shift  FF +534.9    +8.7     +9.6
 
-Not run on R19d: the own checks (``make checks``), the hand-off views and
-port latency, the whole sign-off run and a release run. The stage changed
-one ring clock leaf and added one buffer; the core clock mux, the scan
-chains and the core tree are the cells and wires of R19c, but no check has
-been run to show it.
+The worst setup path is member 7's ``fill_below`` to ``u_read.out_data[5]``
+in ``func_a`` at SS, and the worst hold path member 2's ``accepted[0]`` to
+the aligner's ``g_lane[2].accepted_last[0]`` at FF, as on R19c. The run
+recorded its figures in ``runs/signoff.csv`` (e22dd20): power 181.837 mW
+and cell area 19,332.5 um2 against R19c's 181.835 mW and 19,332.3 um2,
+slack, endpoints and exceptions unchanged.
+
+Release run
+~~~~~~~~~~~
+
+After the recorded figures were committed (e22dd20), the release run at
+that commit, from 20:33 to 23:30 UTC (2 h 57 min)::
+
+    signoff run signoff/nilgiri_xc.toml -D flow=build/flow_r19d -j 12 --release \
+        --out build/signoff_r19d_release
+
+Excerpts of its log::
+
+    PASS  mutants      2 of 2 items passed, 1381 s
+    PASS  slack        72 of 72 items passed, 3814 s
+    PASS  clocks       24 of 24 items passed, 9871 s
+    PASS  routing      5 of 5 items passed, 10600 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS nilgiri_xc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release, mutants count the design's own bench alone: 28 of 30
+(93.3%) and 19 of 20 control. The survivors are 10 (the member enable's
+``hold_count == 2'd3``), 18 (``u_clock_control.g_member[0].u_gate.test_enable``
+stuck at 1 at member 3's clock gate's SE pin) and, among the control
+mutants, 98 (member 3's ``idle_first``). Survivor 18 is a listed miss: no
+test of the bench targets it yet.
+
+Own checks, hand-off views and port latency on R19d
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beside the whole run, in a third checkout at 7032a1f whose ``build/flow``
+is a linked copy of R19d's folder (every stage up to ``final`` up to date
+by content), ``make -k -j3 checks``, then ``THREADS=3 make -k -j 3
+handoff`` and ``make check-views port-latency RUN=R19d``:
+
+- ``check-scan``: PASS, 26,316 scan flops in 16 chains of 1,644 or 1,645
+  with 9 lock-up latches, shifted in 1,773 cycles at 10 ns.
+- ``check-reset``: PASS on ``final.v``, 108,151 instances.
+- ``check-switch``: PASS, shortest phase 444.2 / 444.2 / 444.3 ps at SS /
+  TT / FF, longest switch 6,687.7 ps, nine PLL B offsets.
+- ``check-mux-pulse``: PASS in ``func_a``, ``func_b`` and ``shift`` at SS,
+  TT and FF, least margin 358.8 ps (side A's clock gate, low pulse, SS).
+- ``check-clock``: FAIL on insertion alone, 390.6 / 310.4 / 268.9 ps at SS /
+  TT / FF in ``func_a`` (384.8 / 306.0 / 265.5 ps in ``func_b``) against
+  350 ps, at member 3's RAM ``u_high`` clock pin; skew 71.0 / 65.2 / 65.7
+  ps. The same figures as R19c: the split leaf is a ring clock leaf.
+- ``check-slvt``: PASS, 2.86% of 108,135 logic cells.
+- ``check-floorplan``: PASS, 16 items.
+- ``check-views``: PASS, 6 views in ``func_a`` and ``func_b``, every pin of
+  every group timed at all three corners; in ``func_a`` at SS the groups'
+  worst setup / hold read as on R19c except ``ring_link`` (3,323.6 against
+  3,321.3 ps) and ``ring_out`` (1,340.6 against 1,338.2 ps setup).
+- ``port-latency``: every port register within the tolerance of its clock's
+  mean in all 12 cases; the furthest core port register -30.8 / -19.8 /
+  -13.5 ps from the clock mean at SS / TT / FF in ``func_a``, the furthest
+  ring port register (``ring_out_data[37]``) +43.4 / +36.2 / +32.5 ps.
+  ``doc/port_latency.rst`` is now this run's page, and the integration notes
+  give R19d's figures.
 
 Layout picture: ``doc/images/r19d_final.png``, drawn by
 ``scripts/layout_picture.tcl`` from R19d's ``final.odb``.

@@ -266,10 +266,12 @@ area is the standard-cell area with taps after the stage.
      - 44,973 um2 with the RAMs (global route)
    * - R19d clock slew ECO (``runs/r19d_clock_slew_eco.rst``)
      - dfa7e6c, on R19c's mux trim database
-     - final database; a partial sign-off run (no whole run)
+     - final database; whole sign-off run at 7032a1f: SIGNOFF PASS, 28
+       checks (setup +0.5 ps, hold +8.7 ps, clock pin slew 54.5 ps at TT);
+       release run at e22dd20: SIGNOFF PASS, 29 checks
      - +0.54 ps (SS, ``func_a``, clock slew ECO stage's routed report)
      - 0.00 ps (the same report)
      - +8.72 ps (FF, ``func_a`` and ``func_b``), +9.60 ps (FF, ``shift``)
      - 0; ECO route of 2 nets clean in one attempt
-     - ``drc`` and ``lvs`` passed (sign-off, partial run)
+     - ``drc`` and ``lvs`` passed (sign-off)
      - R19c's (44,973 um2 with the RAMs at global route) and one ``BUFx12f``
